@@ -1,0 +1,504 @@
+mpc plan
+========
+
+mpc is the multipath estimator of a geodetic GNSS receiver. It builds an
+edge histogram for each of 32 tracking channels from the correlator's
+sample bus, and once in every 1 ms epoch it fits each channel's histogram
+with a direct and a reflected copy of a reference edge shape. The fitted
+reflection delay and the two amplitudes leave the block as one 64-bit
+record per channel. The block is built flat in sky130hd around nine
+512x32 SRAM macros, at 75 MHz, in a full outline and in a reduced outline
+from the same frozen netlist.
+
+The ports, registers, record format and fit arithmetic are specified in
+the interface document (doc/interface.rst). This page gives the structure
+that produces them, the clocking and reset scheme, the floorplan, and the
+sizes and margins behind each choice.
+
+Data flow
+---------
+
+The correlator drives eight 12-bit lanes, a valid bit and a 2-bit slot
+index in every cycle. Lane k feeds bank k, and channel ``4k + slot`` is
+served by bank k. A bank word is addressed as ``{slot, half, bin}``, so one
+512-word macro holds both halves of the four channels of its lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - bank pipeline (8)
+     - ``mpc_bank``
+     - ``clk``
+     - capture, read-modify-write of one bin per cycle, fit loads and clears
+   * - scheduler
+     - ``mpc_scheduler``
+     - ``clk``
+     - post-reset clear, epoch counter, half toggle, channel order
+   * - fit engine
+     - ``mpc_fit_engine`` and its units
+     - ``clk``
+     - loads, correlations, solve, best delay, record
+   * - result stream
+     - ``mpc_result``
+     - ``clk``
+     - record register with valid/ready
+   * - register file
+     - ``mpc_regfile``
+     - ``clk``
+     - registers, events, shape memory access
+   * - shape port
+     - ``mpc_shape_port``
+     - ``clk``
+     - shape memory and its port arbitration
+   * - AXI slave
+     - ``mpc_axi_slave``
+     - ``aclk``
+     - AXI4-Lite protocol and the request to the core
+   * - wrappers
+     - ``mpc_sram``, ``mpc_clock_gate``, ``mpc_reset_sync``
+     -
+     - SRAM macro, clock gate cell, reset synchronizer
+
+Bank update pipeline
+--------------------
+
+Every lane is accepted in every cycle, so the block sustains eight bin
+updates per cycle whatever the edge density. Each stage is one register
+stage on ``clk``. Edges count from the capture edge E0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Placed at
+     - Action
+   * - E0
+     - capture
+     - west edge, beside the pins
+     - register the lane, valid and slot, compare with the four entries ahead
+   * - E1
+     - transport
+     - bank k, read-address side
+     - form the address and increment, bind the half, drive port 1
+   * - E2
+     - (macro)
+     -
+     - port 1 registers the address, data appears after the falling edge
+   * - E3
+     - read data
+     - bank k, read-data edge
+     - register the macro's read data
+   * - E4
+     - add
+     - bank k, read-data edge
+     - forwarding select and saturating 32-bit add into the sum register
+   * - E5
+     - write
+     - bank k, write-port edge
+     - register address, data and enable for port 0
+   * - E6
+     - (macro)
+     -
+     - port 0 registers the write, the array is written after the falling edge
+
+Capture to write is six cycles, the most that the requirements allow.
+
+Forwarding
+~~~~~~~~~~
+
+A read registered at edge E is stale if an earlier update of the same word
+is written at E or later. An update captured at t reads at t+2, and an
+update captured at t-j writes at t-j+6, so the four updates captured at
+t-1 to t-4 can be stale. When the update reaches its add stage these four
+sums are held in the sum register (t-1), the write register (t-2) and two
+history registers (t-3, t-4), each with its address. The newest matching
+entry wins.
+
+The address compare is made at the capture stage, where the four entries
+ahead are in the transport, macro, read-data and sum stages, and the match
+bits travel down the pipeline with the update. The pipeline never stalls,
+so an entry keeps its distance to the entries around it and the match bits
+stay valid. The add cycle holds only the five-way select and the saturating
+add. The add is a Kogge-Stone adder, because a ripple carry over 32 bits
+takes about 38 ns at the slow corner against a 13.333 ns period.
+
+An update whose read data is replaced by a forwarded sum does not read the
+macro. Port 1 stays deselected for it, so the macro never reads a word on
+the edge at which port 0 writes it. Without this, every pair of updates to
+one word four cycles apart would use the macro's undefined read-during-write
+case.
+
+Operation codes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Port 1
+     - Port 0
+     - Use
+   * - none
+     - idle
+     - idle
+     - bubble
+   * - update
+     - read, unless forwarded
+     - write the new sum
+     - a lane with a rising or falling edge
+   * - load
+     - read
+     - write zero
+     - the fit engine reads a frozen word and clears it
+   * - clear
+     - idle
+     - write zero
+     - post-reset clear, and the frozen half of a disabled channel
+
+A load or clear enters the transport stage in a cycle whose captured entry
+carries no update, in place of the bubble. A load's data leaves the
+read-data register towards the fit engine, and its own write slot writes
+zero to the word four cycles later. A frozen word is therefore cleared
+exactly when the fit engine has read it, and the clear never needs a port
+slot of its own. Loads address only the frozen half and updates only the
+accumulating half, so the two never meet on one word.
+
+Reset clear
+~~~~~~~~~~~
+
+After the core reset is released, the scheduler issues a clear of words 0
+to 511 to all eight banks, one per cycle, from the first edge after the
+release. The last clear is written six edges after it is issued, and the
+sample bus is taken from the next edge. With ``rst_n`` rising between
+edges 0 and 1, the synchronizer releases at edge 2, clears are issued at
+edges 3 to 514, the last is written at edge 519, and the first sample is
+taken at edge 520. The epoch counter starts at that edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - ``u_bank[0..7].u_pipe.u_sram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - update writes, clears
+     - update reads, fit loads
+   * - ``u_shape_port.u_sram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - AXI reads and writes, fit reads of the inverse entries
+     - fit reads of the shape samples
+
+All nine macros are instantiated through ``mpc_sram``, which also
+deselects both ports in test mode. The macro registers its inputs at the
+rising edge and gives read data after the falling edge, so every read is
+registered at the next rising edge.
+
+The shape memory is owned by the fit engine from the start of a channel's
+fit to the channel's last solve read, and by AXI otherwise. An AXI access
+is granted in any cycle in which the fit engine does not own it, which
+includes the wait to emit a record, and the scheduler starts no channel
+while an access waits. An access therefore waits at most one channel's fit,
+and AXI and the fit engine never meet on one word.
+
+Fit engine and scheduler
+------------------------
+
+Epochs
+~~~~~~
+
+The scheduler counts ``EPOCH_CYCLES`` (reset value 75,000, which is 1 ms).
+At the boundary it toggles the half bit, waits seven cycles for the
+updates of the old half to be written (capture to write is six), then
+visits channels 0 to 31. If the boundary comes before the previous refit
+has finished, the toggle waits, ``OVERRUN_COUNT`` increments, and the epoch
+restarts at the toggle.
+
+One channel
+~~~~~~~~~~~
+
+For one channel the engine first reads the shape's 32 sample words from
+shape memory port 1 into a 64x16 register array, and at the same time
+issues the 64 loads of the frozen half to the channel's bank. The sums
+arrive in bin order into a 64x32 register array, and the direct correlation
+c0, the sum H of the magnitudes and the saturation flag are formed on the
+way in. At the end of the load the shift s is fixed from H and the shape's
+largest sample R. It bounds every correlation of every delay, so it is
+known before the first solve.
+
+For each delay d of 1 to 16 bins the engine forms c1(d) over the 64 - d
+bins where the delayed shape is defined, with ``FIT_BINS`` products per
+cycle. The h array has ``FIT_BINS`` read ports, addressed by a bin counter
+that restarts at d for each delay, and the r array likewise from 0. Each
+product is 32 by 16 bits, and the accumulation is kept in carry-save form,
+with a delay tag that steers each product to its accumulator so that the
+pipeline never drains between delays. A solve unit works on the previous
+delay meanwhile. It reads the three inverse entries of the delay from shape
+memory port 0, forms a, b and the energy with one 24x24 multiplier over
+several cycles, and keeps the best delay.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIT_BINS``
+     - Load
+     - Products
+     - Drain, solve, emit
+     - Channel
+     - Limit
+   * - 1
+     - 136
+     - 888
+     - 40
+     - 1,064
+     - 1,200
+   * - 2
+     - 136
+     - 448
+     - 40
+     - 624
+     - 700
+   * - 3
+     - 136
+     - 301
+     - 40
+     - 477
+     - 500
+
+The load takes at most 128 cycles, because an edge comes on at most every
+other sample of a lane and so a load slot comes at least every other cycle,
+plus 8 cycles of load latency. The product column is the sum over d of
+ceil((64 - d) / ``FIT_BINS``). A full refit of 32 channels at
+``FIT_BINS`` = 1 takes 34,048 cycles, under half of the 75,000-cycle epoch.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+     - Width
+   * - h[n]
+     - 2^31
+     - 32
+   * - r[m]
+     - 2^15
+     - 16
+   * - c0, c1(d)
+     - 64 x 2^31 x 2^15 = 2^52
+     - 56 kept
+   * - H
+     - 64 x 2^31 = 2^37
+     - 38
+   * - s
+     - 38 + 16 - 23 = 31
+     - 5
+   * - x0, x1, p, q, t, a, b
+     -
+     - 24
+   * - a_full, b_full, E
+     - 2 x 2^46
+     - 49
+
+The engine holds one finished record and waits for the result stream only
+between channels. Every load that it has issued is received, because the
+bank writes zero to a loaded word four cycles after the load whatever the
+engine does next.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period func
+     - Period shift
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 13.333 ns
+     - 40 ns
+     - banks, fit engine, scheduler, registers, result stream
+   * - ``aclk``
+     - ``aclk``
+     - 26.666 ns
+     - 40 ns
+     - AXI4-Lite slave, ``irq``
+
+The two clocks come from one source, and every rising edge of ``aclk``
+coincides with a rising edge of ``clk``. Paths between them are timed as
+synchronous, at one ``clk`` period, with no synchronizer. A request crosses
+from the AXI slave to the register file as a level that the slave holds
+until the register file acknowledges, and the acknowledge is held until the
+request falls. The ``aclk`` tree is balanced to the mean ``clk`` insertion
+delay within 300 ps.
+
+Each domain has one reset synchronizer, whose two stages sample the reset
+pin on the domain's clock. Its output both asserts and releases on the
+clock, and it resets every flop of the domain that has a reset. Every
+change of a reset flop is therefore timed, and no flop that crosses to the
+other domain or drives a macro select can see logic that was reset at
+another moment. Data flops without a reset hold values that nothing uses
+until their valid bit is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``aclk`` periods
+     - core registers, pipelines, histograms (by the following clear)
+   * - ``aresetn``
+     - ``aclk``
+     - 4 ``aclk`` periods
+     - AXI slave state and ``irq``
+
+The minimum covers two edges for the synchronizer to assert, and then at
+least two further ``aclk`` edges (four ``clk`` edges) in reset, which clears
+the slave's channel state and lets the core see the request fall. A core
+access already granted when the request falls completes in at most three
+``clk`` cycles, inside that time, and raises no acknowledge. The slave
+raises no new request until the acknowledge is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 75 MHz, ``aclk`` 37.5 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz, in phase
+
+Every flop is a scan flop. There are eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``, and each holds one clock domain only. Chain 7 holds the
+``aclk`` domain. In test mode the reset synchronizers are bypassed and the
+macros are deselected. Clock gates are sky130_fd_sc_hd__sdlclkp cells
+behind ``mpc_clock_gate``, with the scan enable on SCE. They gate the bank
+stages by their valid bits, the fit engine while it is idle, and the
+register file by its write enables.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is set from the placed cell area, taps included, since
+utilization counts them. With A_std of standard cells after scan, tree and
+repair and 2.561 mm2 of macros (nine of 683.1 um by 416.54 um), 42%
+utilization needs a core of (A_std + 2.561) / 0.42, with height 1.3 times
+width. The plan's estimate of 0.50 mm2 gives a core of 7.29 mm2, about
+2,368 um by 3,078 um. The reduced outline gives up an east strip of one
+eighth of the core area, one eighth of the width, which raises utilization
+to 42 / (7/8) = 48%. The figures from the first synthesis and placement are
+in the run records.
+
+Macros
+~~~~~~
+
+The eight banks stand in two columns of four, west of 7/8 of the full core
+width, so that no macro lies in the strip that the reduced outline gives
+up. Port 0 of the macro has its pins on the south and west edges and port 1
+on the north and east edges. Column A (banks 0 to 3) is in R0 orientation
+and column B (banks 4 to 7) is mirrored about the y axis, so that both
+columns' port 1 select and the address pins of the east side face a central
+channel, where the transport registers and the load chains are placed. Each
+channel between two rows holds the read-data and add stages of the bank
+below (its port 1 data on the north edge) and the write stage of the bank
+above (its port 0 pins on the south edge). The shape memory and the fit
+engine fill a north band beside the AXI pins and at the north end of the
+west edge, where the result pins are. Capture registers stand in a column
+along the west edge. Channel mouths get soft placement blockages so that
+the placer keeps them for routing. The reduced outline keeps every macro
+and pin in place and shrinks only the region east of column B.
+
+Pins
+~~~~
+
+The west edge holds, from north to south, ``res_ready``, ``res_valid``,
+``res_data[63:0]``, ``smp_valid``, ``smp_slot[1:0]`` and then the sample
+bus bit-major with lanes interleaved, pin i of the bus being
+``smp_data[12*(i%8) + i/8]``. The north edge holds the AXI4-Lite ports and
+``irq``, the south edge the clocks, resets and scan ports. North and south
+pins stay west of 7/12 of the full core width, which is two thirds of the
+reduced width, so that they keep their place and their rule in both
+outlines. The east edge has no pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid is met1 rails, met4 straps and met5 straps, and the met5 straps
+are the block's supply pins, on which the chip's straps land. The macros'
+supply pins join the grid from met4 and met5. Signals route on met1 to
+met4. The static drop limit is 3% of 1.8 V, 54 mV, at the typical corner.
+Sign-off adds the 6 mW estimate of each macro to its Liberty power (about
+4 mW at 75 MHz), so the grid is sized for about 130 mW, 72 mA per rail.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Left inside
+   * - sample bus in
+     - ``clk``
+     - 5.3 ns
+     - 8.0 ns less uncertainty, to the capture registers
+   * - result stream out and ``res_ready`` in
+     - ``clk``
+     - 6.0 ns
+     - 7.3 ns less uncertainty
+   * - AXI4-Lite in and out, ``irq``
+     - ``aclk``
+     - 13.3 ns
+     - 13.4 ns less uncertainty
+   * - scan in and out, shift mode
+     - both
+     - 10 ns
+     - 30 ns
+
+Budgets count from the mean clock arrival at the registers. The macros have
+a typical Liberty view only, so sign-off derates them by 10% and every macro
+path keeps margin at the slow corner.
+
+Verification
+------------
+
+The Python reference model (model/mpc_model.py) is bit-exact to the
+interface document, and generates the expected records of the bench's case
+files. Two Murphi models check the half ownership between the scheduler,
+the bank pipelines and the fit engine, and the bank pipeline cycle by cycle
+with its forwarding. The self-checking testbench (tb/mpc_tb.sv) is written
+from the interface document. Its runs, and the review findings that each
+covers, are listed in the design review document (doc/design_review.rst).
