@@ -94,8 +94,8 @@ named by their plusargs (``test=NAME``) in design.json.
        written after the first update's read.
      - minor
      - The bus is taken from the edge after the last clear is written
-       (edge 520).
-     - ``test=reset_core`` updates the last-cleared words at edge 520
+       (edge R + 518, R being the release).
+     - ``test=reset_core`` updates the last-cleared words at the first edge of operation
    * - R10
      - At two bins per cycle, 33 rows of partial products and a 56-bit add
        take about 15 ns at the slow corner against 13.333 ns.

@@ -443,23 +443,24 @@ Resets
 ------
 
 Each reset is asserted by holding its port low, and acts through a
-two-stage synchronizer on its own clock. Both assertion and release take
-effect two edges of that clock after the port changes. Each reset must be
-held low for at least 4 ``aclk`` periods (8 ``clk`` periods), which lets
-the synchronizer assert and clear every pipeline and handshake of its
-domain.
+two-stage synchronizer on ``aclk``. Both assertion and release take effect
+at the second rising edge of ``aclk`` after the port changes, which is
+also a ``clk`` edge. Each reset must be held low for at least 4 ``aclk``
+periods (8 ``clk`` periods), which lets the synchronizer assert and clear
+every pipeline and handshake of its domain.
 
 ``rst_n`` resets the core. While it acts, ``res_valid`` is 0, the sample
 bus is ignored, and the AXI slave accepts no transfer. Register values
 return to their reset values, and the histograms are lost. The shape
 memory keeps its contents. After release, the core clears all histogram
-words, which takes 512 cycles, and then takes the sample bus. If ``rst_n``
-rises between edge 0 and edge 1, the first sample taken is the one at edge
-520 (edge A), and ``STATUS.RUNNING`` reads 1 from then on. Registers,
-including the shape memory, can be read and written during the clear. The
-AXI slave accepts transfers again no later than the second ``aclk`` edge
-after the core's release. An AXI transfer that was accepted before a core reset is
-carried out after the release and answered then.
+words, which takes 512 cycles, and then takes the sample bus. If the core
+reset is released at edge R (the second ``aclk`` edge after ``rst_n``
+rises), the first sample taken is the one at edge R + 518 (edge A), and
+``STATUS.RUNNING`` reads 1 from then on. Registers, including the shape
+memory, can be read and written during the clear. The AXI ready outputs
+are 0 from the edge at which the core reset takes effect to the edge at which
+it is released, and a transfer that was accepted before is carried out
+after the release and answered then.
 
 ``aresetn`` resets the AXI slave. While it acts, ``irq`` is 0, no channel
 accepts a transfer, and ``bvalid`` and ``rvalid`` are 0. A transfer in

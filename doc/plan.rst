@@ -174,10 +174,10 @@ Reset clear
 After the core reset is released, the scheduler issues a clear of words 0
 to 511 to all eight banks, one per cycle, from the first edge after the
 release. The last clear is written six edges after it is issued, and the
-sample bus is taken from the next edge. With ``rst_n`` rising between
-edges 0 and 1, the synchronizer releases at edge 2, clears are issued at
-edges 3 to 514, the last is written at edge 519, and the first sample is
-taken at edge 520. The epoch counter starts at that edge.
+sample bus is taken from the next edge. With the release at edge R, clears
+are issued at edges R+1 to R+512, the last is written at edge R+517, and
+the first sample is taken at edge R+518. The epoch counter starts at that
+edge.
 
 Memories
 --------
@@ -349,13 +349,16 @@ until the register file acknowledges, and the acknowledge is held until the
 request falls. The ``aclk`` tree is balanced to the mean ``clk`` insertion
 delay within 300 ps.
 
-Each domain has one reset synchronizer, whose two stages sample the reset
-pin on the domain's clock. Its output both asserts and releases on the
-clock, and it resets every flop of the domain that has a reset. Every
-change of a reset flop is therefore timed, and no flop that crosses to the
-other domain or drives a macro select can see logic that was reset at
-another moment. Data flops without a reset hold values that nothing uses
-until their valid bit is set.
+Each reset has one synchronizer, whose two stages sample the reset pin on
+``aclk``. Its output both asserts and releases at an ``aclk`` edge, which
+is also a ``clk`` edge, and it resets every flop of its domain that has a
+reset. Every change of a reset flop is therefore timed, and no flop that
+crosses to the other domain or drives a macro select can see logic that
+was reset at another moment. The core reset is taken from ``aclk`` rather
+than ``clk`` so that it acts only at edges where the AXI slave can see it:
+the slave's ready outputs are gated by it, and no transfer is accepted
+after the edge at which the core enters reset. Data flops without a reset
+hold values that nothing uses until their valid bit is set.
 
 .. list-table::
    :header-rows: 1

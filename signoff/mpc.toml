@@ -1,0 +1,47 @@
+# Full outline
+
+include = "signoff/mpc.limits.toml"
+design = "design.json"
+
+# aclk is clk divided by two, in phase, from one source
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/mpc/synth.v"
+odb = "build/mpc/final.odb"
+gds = "build/mpc/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mpc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpc_shift.sdc"]
+
+# SRAM macros: bench model with the same-edge read and write check
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_model.sv"]
+
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the resets are held inactive while scan shifts"
+
+# scan inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are stitched into chains after placement"
