@@ -25,7 +25,7 @@ early: build/mpc/place_global.odb
 
 # Murphi models, outside CI
 model:
-	$(MAKE) -C model/murphi
+	$(MAKE) -C model/murphi model
 
 # landing checks
 test:

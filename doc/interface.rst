@@ -181,9 +181,11 @@ read when the refit reaches the channel.
 
 If a boundary comes before the previous refit has finished, including its
 clears and the acceptance of its last record, it is an overrun:
-``OVERRUN_COUNT`` increments, ``IRQ_STATUS.OVERRUN`` is set, and the toggle
-waits until the refit has finished. The epoch counter restarts at the
-delayed toggle.
+``OVERRUN_COUNT`` increments once, ``IRQ_STATUS.OVERRUN`` is set, and the
+toggle waits until the refit has finished. The refit finishes 7 edges after
+its last channel is done, so that the last clears are written, and
+``STATUS.REFIT_BUSY`` falls then. The delayed toggle comes at the next
+edge, and the epoch counter restarts there.
 
 ``EPOCH_CYCLES`` is compared with the counter in every cycle. A boundary
 comes at the first edge at which the counter, counting from 0 at the start

@@ -505,3 +505,61 @@ the bank pipelines and the fit engine, and the bank pipeline cycle by cycle
 with its forwarding. The self-checking testbench (tb/mpc_tb.sv) is written
 from the interface document. Its runs, and the review findings that each
 covers, are listed in the design review document (doc/design_review.rst).
+
+Model checking
+~~~~~~~~~~~~~~
+
+``make model`` runs both Murphi models with rumur, outside CI, in about a
+minute. ``make -C model/murphi faults`` runs each model with one planted
+fault at a time and fails if any of them passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - What it checks
+   * - mpc_halves
+     - 146,672
+     - messages between scheduler, bank and fit engine (reset clear, dump,
+       drain, load, clear, record, done, overrun), an unexpected message
+       being an error. No update writes the frozen half after the refit
+       starts, no request goes to the accumulating half, a half is cleared
+       before it accumulates again, loaded sums equal their epoch's
+       updates, loads return in order, no deadlock, and a refit can always
+       finish.
+   * - mpc_bank_pipeline
+     - 2,743,499
+     - the bank pipeline edge by edge from capture to the macro write, with
+       the forwarding registers, operation codes, request insertion and the
+       macro's falling-edge read and write. Every update sees the sum of
+       all updates ahead of it, every load returns its word's sum, the
+       macro ends equal to the in-order reference, and no edge reads and
+       writes one word.
+
+Both models work on one bank with two channels and two bins. The pipeline
+model keeps exact addresses and data for one word and lumps the other three
+together, because with all four explicit it passed 72 million states in ten
+minutes without finishing. Its sums count 0 to 2 with saturation and rising
+edges only, so falling edges, negative saturation and the 32-bit width are
+left to the bench and the reference model. Neither model covers clock
+gating, test mode, reset in mid-run, the shape memory or AXI.
+
+The models settled these rules, which the RTL follows:
+
+- The capture-stage match covers every entry that writes port 0 (update,
+  load and clear), and loads and clears forward zero. Matching updates
+  alone fails when a toggle comes within four edges of the last clear of a
+  disabled channel: an update of that word then reads the old sum before
+  the zero is written.
+- The first load or clear of a refit enters the pipeline at least seven
+  edges after the toggle. Five is the least that works: four gives a
+  same-edge read and write, three a stale read.
+- Loads are not forwarded. The drain and the rule of one load per word in a
+  refit keep every write of a loaded word out of flight.
+- A refit is done when every request has been taken, every load received
+  and the last record accepted, and it finishes seven edges after that. A
+  boundary during that time is an overrun, counted once for each delayed
+  toggle.
+
+The counterexamples and the rules each have a case in ``test=pipeline``.

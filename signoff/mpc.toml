@@ -45,3 +45,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement"
+
+# functional ports in shift mode
+# Scan shift does not use them, but they keep the functional budgets so
+# that every input and output stays constrained in that mode too.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 13.3]
+output_ns = [0.0, 13.3]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 13.3]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the macro's typical Liberty limits these pins to 0.04 ns of slew, which no kit cell drives at any corner; the SDC holds them to 1.0 ns and the setup and hold tables of these pins are flat in slew"

@@ -1,6 +1,6 @@
 # Murphi models of the bank pipeline and the half protocol
 
-BUILD ?= /var/cache/mpc/work/murphi/build
+BUILD ?= $(abspath ../../build/murphi)
 THREADS ?= 2
 LIMIT ?= 300
 CC ?= cc

@@ -1,0 +1,124 @@
+# Flow settings by stage
+
+# Design and run
+set design mpc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/mpc"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Cells
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# Synthesis
+# ABC maps for delay at the slow corner. The target leaves room for clock-to-Q,
+# setup, 0.4 ns of uncertainty, the 5% derate and about 1.5 ns of wire inside
+# the 13.333 ns period.
+set abc_delay_ps 10000
+set abc_driver_cell sky130_fd_sc_hd__buf_4
+set abc_load_ff 10
+
+# Outline
+# Macro area is 9 x 683.1 x 416.54 um = 2.561 mm2. Utilization counts the
+# placed cells with their taps. The first synthesis gave 0.341 mm2 of cells,
+# scan flops, port buffers and repair at placement brought it to 0.418 mm2,
+# and the taps add 0.076 mm2. Allowing 0.035 mm2 for the clock tree and the
+# timing and hold repair gives 0.529 mm2. At 42% the core is
+# (0.529 + 2.561) / 0.42 = 7.357 mm2, and a height of 1.3 times the width
+# gives W = sqrt(7.357 / 1.3) = 2.379 mm and H = 3.092 mm. W is rounded to the
+# 0.46 um site and H to the 2.72 um row.
+set aspect_ratio 1.3
+set target_utilization 0.42
+set utilization_tolerance 0.03
+set core_width 2378.20
+set core_height 3092.64
+set core_margin_x 10.12
+set core_margin_y 10.88
+# The reduced outline gives up the east eighth of this width, and the north and
+# south pins stay west of 7/12 of it, so both rules are kept in both outlines.
+set full_core_width 2378.20
+set east_strip_fraction [expr {1.0 / 8}]
+set pin_bound_fraction [expr {7.0 / 12}]
+
+# Bank columns
+# Column A (banks 0-3) is in R0, column B (banks 4-7) is mirrored about the
+# y axis, so the port 1 pins of both face the central channel.
+set west_strip 239.20
+set central_channel 240.12
+set bank_orient_a R0
+set bank_orient_b MY
+
+# Bank rows
+# The lowest channel holds only the write stage of banks 0 and 4. The others
+# hold the read-data and add stages of the bank below and the write stage of
+# the bank above.
+set bottom_channel 120.0
+set row_pitch 607.0
+
+# Shape memory
+# It stands above column B, turned R180 so that its port 1 pins face the fit
+# engine to the south and west. The gap above it takes the port 0 wiring, and
+# is what the height leaves: 3092.64 - (120 + 3 x 607 + 416.54) - 190.46 -
+# 416.54 = 128 um, the 190.46 um below it being the read channel of row 3.
+set shape_top_gap 128.0
+set shape_orient R180
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, the global-routing
+# cell, in die coordinates. At other offsets the cells along the macro's upper
+# pins lose most of their capacity and overflow.
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+
+# Keep-outs
+set macro_halo 8.0
+set min_row_length 14.0
+set mouth_blockage_width 30.0
+
+# Pins
+# West edge, north to south: result stream at a dense pitch beside the fit
+# engine, then the sample bus spread over the height of the bank rows.
+set west_layer met3
+set west_top_gap 20.4
+set result_pin_pitch 6.80
+set sample_pin_gap 40.8
+set sample_pin_pitch 25.84
+set north_layer met2
+set north_first_x 255.30
+set north_pin_pitch 9.20
+set south_layer met2
+set south_pin_pitch 9.20
+set pin_length 1.0
+
+# Power grid
+# At 130 mW the block draws 72 mA from 1.8 V. The met5 straps are the block
+# pins, so current reaches the cells over at most one met4 half-pitch and one
+# met1 half-pitch. At 27 um pitches that is under 1 mV of drop per rail for a
+# cell density of 15 mA/mm2, and the via stacks, two per strap crossing, add
+# less again. The pitch is kept at the platform's so that the met4 straps
+# leave 94% of met4 to the signals in the channels.
+set rail_width 0.48
+set met4_strap_width 1.60
+set met4_strap_pitch 27.14
+set met4_strap_offset 13.57
+set met5_strap_width 1.60
+set met5_strap_pitch 27.20
+set met5_strap_offset 13.60
+set sram_grid_halo 2.0
+
+# Taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Placement
+set place_density 0.55
+set conb_padding 1
+set min_routing_layer met1
+set max_routing_layer met4
+
+# Reports
+set report_corner ss_100C_1v60
+set hold_corner ff_n40C_1v95
+set path_count 20
+# Global-route layer adjustments for the overflow estimate
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.15}
