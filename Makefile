@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test pytest bench early model signoff clean
+.PHONY: all test pytest bench early model picture signoff clean
 
 all: place
 
@@ -22,6 +22,11 @@ bench:
 # constraints and taps on the placed database
 early: build/mpc/place_global.odb
 	signoff run signoff/mpc.toml --early build/mpc/place_global.odb --out build/signoff/early
+
+# placement picture for the README
+picture: build/mpc/place.odb
+	PICTURE_ODB=build/mpc/place.odb PICTURE_BOXES=build/mpc/reports/place_boxes.csv openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON) scripts/layout_picture.py build/mpc/reports/place_boxes.csv doc/images/mpc_place.png
 
 # Murphi models, outside CI
 model:

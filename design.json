@@ -18,16 +18,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "aclk", "period_ns": 26.666, "target_ns": 26.666}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "aclk",
+      "period_ns": 26.666,
+      "target_ns": 26.666
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mpc_tb",
-    "files": ["tb/mpc_tb.sv"],
+    "files": [
+      "tb/mpc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -41,14 +63,28 @@
       "+test=backpressure",
       "+test=overrun",
       "+test=axi",
-      "+test=shape_lock"
+      "+test=shape_lock",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mpc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/mpc_func.sdc"]},
-  "goal": {"figure": "bench_refit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/mpc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_refit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -390,9 +390,13 @@ clears that bit. ``IRQ_STATUS`` bits are set by these events:
    * - ``SATURATED``
      - a record with the sat flag is accepted
 
-An event and a clear of the same bit in the same cycle leave the bit set.
-The counters count in the same cycle as their event. ``irq`` is 1 while any
-bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered on ``aclk``.
+A counter or ``IRQ_STATUS`` bit is updated one edge after its event, which
+is the edge that transfers a record, the epoch boundary, or the edge at
+which ``STATUS.REFIT_BUSY`` falls. A lane with edge code 11 is counted two
+edges after it is taken. A clear at the edge that sets a bit leaves the bit
+set, and a clear at the edge that counts events leaves the count of
+those events. ``irq`` is 1 while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``, registered on ``aclk``.
 
 A shape memory write takes each byte whose strobe is 1. A read or write at
 an address from 0x030 to 0x7FF is answered SLVERR, reads with data 0, and

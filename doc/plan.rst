@@ -168,6 +168,16 @@ exactly when the fit engine has read it, and the clear never needs a port
 slot of its own. Loads address only the frozen half and updates only the
 accumulating half, so the two never meet on one word.
 
+Requests reach a bank through a four-entry queue beside its transport
+stage. The scheduler writes the queue from registers and holds four
+credits for the active bank, and the bank returns a registered pulse for
+each request that it takes. A request and its answer therefore each have a
+whole cycle to cross the 2 to 3 mm between the north band and the bank
+rows. Four entries are needed because a credit comes back four edges after
+the request that used it is taken, and with fewer the queue misses free
+slots under heavy traffic. The post-reset clear does not use the queue. It
+is broadcast to all banks and enters the transport stage directly.
+
 Reset clear
 ~~~~~~~~~~~
 
@@ -239,12 +249,19 @@ For each delay d of 1 to 16 bins the engine forms c1(d) over the 64 - d
 bins where the delayed shape is defined, with ``FIT_BINS`` products per
 cycle. The h array has ``FIT_BINS`` read ports, addressed by a bin counter
 that restarts at d for each delay, and the r array likewise from 0. Each
-product is 32 by 16 bits, and the accumulation is kept in carry-save form,
-with a delay tag that steers each product to its accumulator so that the
-pipeline never drains between delays. A solve unit works on the previous
-delay meanwhile. It reads the three inverse entries of the delay from shape
-memory port 0, forms a, b and the energy with one 24x24 multiplier over
-several cycles, and keeps the best delay.
+read is made in two levels, a quarter of the array and then the word, with
+a register between. Each 32 by 16 product is formed as two narrower
+products (by the signed high byte and the unsigned low byte of r), which
+enter the carry-save accumulator without being added. A delay tag steers
+the products to their accumulator, so the pipeline never drains between
+delays. A solve unit works on the previous delay meanwhile. It reads the
+three inverse entries of the delay from shape memory port 0 and forms a, b
+and the energy in twelve steps on one multiplier, which splits each 24x24
+product into three 24x8 products joined in the next stage, and it keeps
+the best delay.
+
+``FIT_BINS`` is 1. The first synthesis gave 34,153 cells at 1, 45,408 at 2
+and 53,899 at 3, and 1 comes nearest the planned 38,000 (runs/).
 
 Cycle budget
 ~~~~~~~~~~~~

@@ -28,7 +28,10 @@ set abc_load_ff 10
 # timing and hold repair gives 0.529 mm2. At 42% the core is
 # (0.529 + 2.561) / 0.42 = 7.357 mm2, and a height of 1.3 times the width
 # gives W = sqrt(7.357 / 1.3) = 2.379 mm and H = 3.092 mm. W is rounded to the
-# 0.46 um site and H to the 2.72 um row.
+# 0.46 um site and H to the 2.72 um row. These areas are the trial netlist's
+# at FIT_BINS 2. At FIT_BINS 1 the same steps give about 7.27 mm2, which this
+# outline holds at 41.5%, inside the tolerance. The outline is derived again
+# from the frozen netlist.
 set aspect_ratio 1.3
 set target_utilization 0.42
 set utilization_tolerance 0.03

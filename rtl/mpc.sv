@@ -1,7 +1,7 @@
 // Multipath estimator top
 
 module mpc #(
-  parameter int FIT_BINS = 2
+  parameter int FIT_BINS = 1
 ) (
   input  logic        clk,
   input  logic        aclk,
@@ -63,6 +63,8 @@ module mpc #(
   assign scan_out = 8'd0;
 
   // banks
+  logic             bank_clear_valid;
+  logic [8:0]       bank_clear_addr;
   logic [7:0]       bank_req_valid;
   logic             bank_req_clear;
   logic [8:0]       bank_req_addr;
@@ -84,6 +86,8 @@ module mpc #(
       .lane          (smp_data[12*k +: 12]),
       .running       (running),
       .accum_half    (accum_half),
+      .clear_valid   (bank_clear_valid),
+      .clear_addr    (bank_clear_addr),
       .req_valid     (bank_req_valid[k]),
       .req_clear     (bank_req_clear),
       .req_addr      (bank_req_addr),
@@ -113,6 +117,8 @@ module mpc #(
   mpc_scheduler u_scheduler (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .bank_clear_valid   (bank_clear_valid),
+    .bank_clear_addr    (bank_clear_addr),
     .bank_req_valid     (bank_req_valid),
     .bank_req_clear     (bank_req_clear),
     .bank_req_addr      (bank_req_addr),

@@ -12,6 +12,8 @@ module mpc_bank (
   input  logic        running,
   input  logic        accum_half,
 
+  input  logic        clear_valid,
+  input  logic [8:0]  clear_addr,
   input  logic        req_valid,
   input  logic        req_clear,
   input  logic [8:0]  req_addr,
@@ -120,18 +122,81 @@ module mpc_bank (
   assign capture_select[SEL_HISTORY1] = capture_match[2] & ~|capture_match[1:0];
   assign capture_select[SEL_HISTORY2] = capture_match[3] & ~|capture_match[2:0];
 
-  // Transport (E1)
+  // Request queue
 
-  // take a request into a slot without an update
-  assign req_taken = req_valid & ~capture_update;
+  // An entry taken at one edge is refilled four edges later through the
+  // scheduler's credit, so four entries keep a request ready for every free
+  // slot. The scheduler holds one credit for each entry, so a push never
+  // meets a full queue.
+  logic [3:0] queue_valid;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [3:0] queue_clear;
+  logic [8:0] queue_addr [4];
+  logic       head_valid;
+  logic       head_clear;
+  logic [8:0] head_addr;
+  logic       head_taken;
+
+  assign head_valid = queue_valid[queue_read];
+  assign head_clear = queue_clear[queue_read];
+  assign head_addr = queue_addr[queue_read];
+
+  // take the head into a slot without an update or a clear
+  assign head_taken = head_valid & ~capture_update & ~clear_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 4'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      req_taken <= 1'b0;
+    end else begin
+      if (req_valid) begin
+        queue_valid[queue_write] <= 1'b1;
+        queue_write <= queue_write + 2'd1;
+      end
+      if (head_taken) begin
+        queue_valid[queue_read] <= 1'b0;
+        queue_read <= queue_read + 2'd1;
+      end
+      req_taken <= head_taken;
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue_entry
+    logic entry_clk;
+
+    mpc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (req_valid & (queue_write == 2'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic       stored_clear;
+    logic [8:0] stored_addr;
+
+    always_ff @(posedge entry_clk) begin
+      stored_clear <= req_clear;
+      stored_addr <= req_addr;
+    end
+
+    assign queue_clear[entry] = stored_clear;
+    assign queue_addr[entry] = stored_addr;
+  end
+
+  // Transport (E1)
 
   logic [1:0] transport_op_next;
 
   always_comb begin
     if (capture_update) begin
       transport_op_next = OP_UPDATE;
-    end else if (req_valid) begin
-      transport_op_next = req_clear ? OP_CLEAR : OP_LOAD;
+    end else if (clear_valid) begin
+      transport_op_next = OP_CLEAR;
+    end else if (head_valid) begin
+      transport_op_next = head_clear ? OP_CLEAR : OP_LOAD;
     end else begin
       transport_op_next = OP_NONE;
     end
@@ -142,7 +207,7 @@ module mpc_bank (
   logic transport_read_n;
   logic transport_read_next;
 
-  assign transport_read_next = (capture_update & capture_select[SEL_READ]) | (~capture_update & req_valid & ~req_clear);
+  assign transport_read_next = (capture_update & capture_select[SEL_READ]) | (head_taken & ~head_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,7 +224,7 @@ module mpc_bank (
 
   mpc_clock_gate u_transport_gate (
     .clk     (clk),
-    .enable  (capture_update | req_valid),
+    .enable  (capture_update | clear_valid | head_valid),
     .scan_en (scan_en),
     .gclk    (transport_clk)
   );
@@ -174,7 +239,7 @@ module mpc_bank (
       transport_increment <= capture_increment;
       transport_select <= capture_select;
     end else begin
-      transport_address <= req_addr;
+      transport_address <= clear_valid ? clear_addr : head_addr;
       transport_increment <= 5'd0;
       transport_select <= 5'd0;
     end

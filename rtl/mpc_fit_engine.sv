@@ -437,28 +437,81 @@ module mpc_fit_engine #(
   // Lane 0 also carries the direct products while the bins load, with the
   // sample index taken from the arriving bin. Idle lanes are forced to zero
   // so that unwritten words never reach the accumulator.
+  // Each read is split by a register: the first level picks one word in
+  // every quarter of the array and the second picks the quarter.
+  logic       read_valid;
+  logic       read_last;
+  logic [4:0] read_tag;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_active | load_write;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    read_last <= issue_active ? issue_last : (load_bin == 6'd63);
+    read_tag <= issue_active ? delay : 5'd0;
+  end
+
   logic [LANES-1:0][31:0] mac_h;
   logic [LANES-1:0][15:0] mac_r;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read_port
-    logic [5:0]  sample_address;
-    logic [31:0] sample_pair;
-    logic [15:0] sample_value;
-    logic        lane_live;
+    logic [5:0]       sample_address;
+    logic [1:0]       next_bin_quarter;
+    logic             lane_live;
+    logic [3:0][31:0] bin_pick;
+    logic [3:0][15:0] sample_pick;
+    logic [31:0]      bin_first;
+
+    // pick one word in each quarter
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      logic [31:0] sample_pair;
+
+      assign bin_pick[quarter] = bin_word[{2'(quarter), bin_index[lane][3:0]}];
+      assign sample_pair = shape_word[{2'(quarter), sample_address[3:1]}];
+      assign sample_pick[quarter] = sample_address[0] ? sample_pair[31:16] : sample_pair[15:0];
+    end
 
     if (lane == 0) begin : g_shared
       assign sample_address = issue_active ? sample_index[lane] : load_bin;
+      assign next_bin_quarter = issue_active ? bin_index[lane][5:4] : 2'd0;
       assign lane_live = issue_active | load_write;
-      assign mac_h[lane] = issue_active ? bin_word[bin_index[lane][5:0]] : load_word;
+      assign bin_first = issue_active ? bin_pick[0] : load_word;
     end else begin : g_issue
       assign sample_address = sample_index[lane];
+      assign next_bin_quarter = bin_index[lane][5:4];
       assign lane_live = issue_active & ~bin_index[lane][6];
-      assign mac_h[lane] = lane_live ? bin_word[bin_index[lane][5:0]] : 32'd0;
+      assign bin_first = bin_pick[0];
     end
 
-    assign sample_pair = shape_word[sample_address[5:1]];
-    assign sample_value = sample_address[0] ? sample_pair[31:16] : sample_pair[15:0];
-    assign mac_r[lane] = lane_live ? sample_value : 16'd0;
+    logic             read_live;
+    logic [1:0]       bin_quarter;
+    logic [1:0]       sample_quarter;
+    logic [3:0][31:0] bin_held;
+    logic [3:0][15:0] sample_held;
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_live <= 1'b0;
+      end else begin
+        read_live <= lane_live;
+      end
+    end
+
+    always_ff @(posedge engine_clk) begin
+      bin_quarter <= next_bin_quarter;
+      sample_quarter <= sample_address[5:4];
+      bin_held <= {bin_pick[3:1], bin_first};
+      sample_held <= sample_pick;
+    end
+
+    // pick the quarter
+    assign mac_h[lane] = read_live ? bin_held[bin_quarter] : 32'd0;
+    assign mac_r[lane] = read_live ? sample_held[sample_quarter] : 16'd0;
   end
 
   logic        mac_out_valid;
@@ -470,9 +523,9 @@ module mpc_fit_engine #(
   ) u_mac (
     .clk       (engine_clk),
     .rst_n     (rst_n),
-    .in_valid  (issue_active | load_write),
-    .in_last   (issue_active ? issue_last : (load_bin == 6'd63)),
-    .in_tag    (issue_active ? delay : 5'd0),
+    .in_valid  (read_valid),
+    .in_last   (read_last),
+    .in_tag    (read_tag),
     .in_h      (mac_h),
     .in_r      (mac_r),
     .out_valid (mac_out_valid),

@@ -39,11 +39,15 @@ module mpc_mac #(
     operand_r <= in_r;
   end
 
-  // multiply, one multiplier per lane
+  // multiply by each byte of the shape sample
+  // The sample is split into a signed high byte and an unsigned low byte,
+  // which halves the partial-product rows of each multiplier. Both products
+  // enter the carry-save accumulator unadded.
   logic                   product_valid;
   logic                   product_last;
   logic [4:0]             product_tag;
-  logic [LANES-1:0][47:0] product;
+  logic [LANES-1:0][39:0] product_high;
+  logic [LANES-1:0][39:0] product_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,15 +64,20 @@ module mpc_mac #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_multiply
     logic signed [31:0] factor_h;
-    logic signed [15:0] factor_r;
-    logic signed [47:0] full_product;
+    logic signed [7:0]  factor_high;
+    logic signed [8:0]  factor_low;
+    logic signed [39:0] full_high;
+    logic signed [39:0] full_low;
 
     assign factor_h = operand_h[lane];
-    assign factor_r = operand_r[lane];
-    assign full_product = factor_h * factor_r;
+    assign factor_high = operand_r[lane][15:8];
+    assign factor_low = {1'b0, operand_r[lane][7:0]};
+    assign full_high = factor_h * factor_high;
+    assign full_low = factor_h * factor_low;
 
     always_ff @(posedge clk) begin
-      product[lane] <= full_product;
+      product_high[lane] <= full_high;
+      product_low[lane] <= full_low;
     end
   end
 
@@ -82,22 +91,26 @@ module mpc_mac #(
   logic [55:0] acc_sum;
   logic [55:0] acc_carry;
 
-  logic [55:0] level_sum [LANES+1];
-  logic [55:0] level_carry [LANES+1];
+  logic [55:0] addend [2*LANES];
+  logic [55:0] level_sum [2*LANES+1];
+  logic [55:0] level_carry [2*LANES+1];
 
   assign level_sum[0] = acc_fresh ? 56'd0 : acc_sum;
   assign level_carry[0] = acc_fresh ? 56'd0 : acc_carry;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_compress
-    logic [55:0] addend;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_addend
+    assign addend[2*lane] = {{8{product_high[lane][39]}}, product_high[lane], 8'd0};
+    assign addend[2*lane+1] = {{16{product_low[lane][39]}}, product_low[lane]};
+  end
+
+  for (genvar row = 0; row < 2*LANES; row++) begin : g_compress
     logic [54:0] majority;
 
-    assign addend = {{8{product[lane][47]}}, product[lane]};
-    assign majority = (level_sum[lane][54:0] & level_carry[lane][54:0])
-                    | (level_sum[lane][54:0] & addend[54:0])
-                    | (level_carry[lane][54:0] & addend[54:0]);
-    assign level_sum[lane+1] = level_sum[lane] ^ level_carry[lane] ^ addend;
-    assign level_carry[lane+1] = {majority, 1'b0};
+    assign majority = (level_sum[row][54:0] & level_carry[row][54:0])
+                    | (level_sum[row][54:0] & addend[row][54:0])
+                    | (level_carry[row][54:0] & addend[row][54:0]);
+    assign level_sum[row+1] = level_sum[row] ^ level_carry[row] ^ addend[row];
+    assign level_carry[row+1] = {majority, 1'b0};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,8 +127,8 @@ module mpc_mac #(
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      acc_sum <= level_sum[LANES];
-      acc_carry <= level_carry[LANES];
+      acc_sum <= level_sum[2*LANES];
+      acc_carry <= level_carry[2*LANES];
       acc_tag <= product_tag;
     end
   end

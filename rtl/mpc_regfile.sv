@@ -357,13 +357,35 @@ module mpc_regfile (
     end
   end
 
+  // register the events
+  // Every event is registered ahead of its counter and status bit, because
+  // the record handshake arrives late from the res_ready pin.
+  logic event_refit_done;
+  logic event_overrun;
+  logic event_record;
+  logic event_saturated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_refit_done <= 1'b0;
+      event_overrun <= 1'b0;
+      event_record <= 1'b0;
+      event_saturated <= 1'b0;
+    end else begin
+      event_refit_done <= evt_refit_done;
+      event_overrun <= evt_overrun;
+      event_record <= evt_record_accepted;
+      event_saturated <= evt_record_sat;
+    end
+  end
+
   // interrupt status
   logic [3:0] irq_events;
   logic [3:0] irq_clear;
   logic       irq_status_update;
   logic       irq_status_clock;
 
-  assign irq_events = {evt_record_sat, (reserved_lanes != 4'd0), evt_overrun, evt_refit_done};
+  assign irq_events = {event_saturated, (reserved_lanes != 4'd0), event_overrun, event_refit_done};
   assign irq_clear = {4{register_write & (register_index == INDEX_IRQ_STATUS) & req_wstrb[0]}} & req_wdata[3:0];
   assign irq_status_update = (|irq_events) | (|irq_clear);
 
@@ -412,14 +434,14 @@ module mpc_regfile (
   ) u_overrun_add (
     .a         (overrun_base),
     .b         (16'd0),
-    .carry_in  (evt_overrun),
+    .carry_in  (event_overrun),
     .sum       (overrun_sum),
     .carry_out (overrun_carry)
   );
 
   mpc_clock_gate u_overrun_gate (
     .clk     (clk),
-    .enable  (evt_overrun | clear_overrun),
+    .enable  (event_overrun | clear_overrun),
     .scan_en (scan_en),
     .gclk    (overrun_clock)
   );
@@ -480,14 +502,14 @@ module mpc_regfile (
   ) u_record_add (
     .a         (record_base),
     .b         (16'd0),
-    .carry_in  (evt_record_accepted),
+    .carry_in  (event_record),
     .sum       (record_sum),
     .carry_out ()
   );
 
   mpc_clock_gate u_record_gate (
     .clk     (clk),
-    .enable  (evt_record_accepted | clear_record),
+    .enable  (event_record | clear_record),
     .scan_en (scan_en),
     .gclk    (record_clock)
   );

@@ -4,6 +4,8 @@ module mpc_scheduler (
   input  logic        clk,
   input  logic        rst_n,
 
+  output logic        bank_clear_valid,
+  output logic [8:0]  bank_clear_addr,
   output logic [7:0]  bank_req_valid,
   output logic        bank_req_clear,
   output logic [8:0]  bank_req_addr,
@@ -141,13 +143,17 @@ module mpc_scheduler (
   // visit channels 0 to 31
   // The drain before the first channel lets the updates of the old half
   // reach the array, and the drain after the last lets the final clears do
-  // the same before the half is accumulated again.
+  // the same before the half is accumulated again. The first drain is two
+  // edges shorter than the second because a request spends those edges on
+  // its way into the bank queue.
   phase_t     phase;
   logic [2:0] hold;
   logic [4:0] channel;
   logic [5:0] request_bin;
   logic       request_clear;
-  logic       request_taken;
+  logic [2:0] credit;
+  logic       request_issue;
+  logic       request_returned;
   logic       channel_fits;
   logic [1:0] channel_shape;
   logic       start_allowed;
@@ -155,8 +161,22 @@ module mpc_scheduler (
   assign channel_shape = cfg_shape_select[{channel, 1'b1} -: 2];
   assign channel_fits = cfg_channel_enable[channel] & ~cfg_shape_lock[channel_shape];
   assign start_allowed = ~axi_shape_pending & fit_idle & ~record_held;
-  assign request_taken = bank_req_taken[channel[4:2]];
+  assign request_issue = refit_busy & (phase == PHASE_REQUEST) & (credit != 3'd0);
+  assign request_returned = |bank_req_taken;
   assign evt_refit_done = refit_busy & (phase == PHASE_DRAIN) & (hold == 3'd0);
+
+  // count free bank queue entries
+  // Only the bank of the current channel can hold requests, because a
+  // channel ends only when every credit has come back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= 3'd4;
+    end else if (request_issue & ~request_returned) begin
+      credit <= credit - 3'd1;
+    end else if (request_returned & ~request_issue) begin
+      credit <= credit + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,7 +193,7 @@ module mpc_scheduler (
       if (toggle) begin
         refit_busy <= 1'b1;
         phase <= PHASE_SELECT;
-        hold <= 3'd6;
+        hold <= 3'd4;
         channel <= 5'd0;
       end else if (refit_busy) begin
         case (phase)
@@ -189,7 +209,7 @@ module mpc_scheduler (
             end
           end
           PHASE_REQUEST: begin
-            if (request_taken) begin
+            if (request_issue) begin
               request_bin <= request_bin + 6'd1;
               if (request_bin == 6'd63) begin
                 phase <= PHASE_FINISH;
@@ -197,7 +217,7 @@ module mpc_scheduler (
             end
           end
           PHASE_FINISH: begin
-            if (fit_idle & ~record_held) begin
+            if ((credit == 3'd4) & fit_idle & ~record_held) begin
               channel <= channel + 5'd1;
               if (channel == 5'd31) begin
                 phase <= PHASE_DRAIN;
@@ -223,21 +243,27 @@ module mpc_scheduler (
   assign stat_refit_busy = refit_busy;
   assign fit_channel = channel;
 
-  // drive the bank requests
-  logic request_active;
-
-  assign request_active = refit_busy & (phase == PHASE_REQUEST);
-
-  always_comb begin
-    bank_req_valid = 8'd0;
-    if (clearing) begin
-      bank_req_valid = 8'hFF;
-    end else if (request_active) begin
-      bank_req_valid[channel[4:2]] = 1'b1;
+  // register the bank requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_req_valid <= 8'd0;
+    end else begin
+      bank_req_valid <= 8'd0;
+      if (request_issue) begin
+        bank_req_valid[channel[4:2]] <= 1'b1;
+      end
     end
   end
 
-  assign bank_req_clear = clearing | request_clear;
-  assign bank_req_addr = clearing ? clear_count[8:0] : {channel[1:0], ~accum_half, request_bin};
+  always_ff @(posedge clk) begin
+    if (request_issue) begin
+      bank_req_clear <= request_clear;
+      bank_req_addr <= {channel[1:0], ~accum_half, request_bin};
+    end
+  end
+
+  // broadcast the post-reset clear
+  assign bank_clear_valid = clearing;
+  assign bank_clear_addr = clear_count[8:0];
 
 endmodule

@@ -27,9 +27,8 @@ signoff run signoff/mpc.toml --only lock,design,bench,mutants --out build/signof
 signoff_pid=$!
 
 step model_tests python3 -m pytest -q model
-step flow_to_global_place make ci-place THREADS=${THREADS:-8}
+step flow_to_global_place_and_floorplan_targets make ci-place THREADS=${THREADS:-8}
 step early_signoff signoff run signoff/mpc.toml --early build/mpc/place_global.odb --out build/signoff/early
-step floorplan_targets python3 scripts/check_floorplan.py build/mpc/place_global.odb
 
 echo "== signoff bench (waiting)"
 if wait $signoff_pid && tail -n 1 build/ci/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'; then

@@ -39,7 +39,8 @@ module mpc_tb;
     TRAFFIC_DENSE,
     TRAFFIC_RANDOM,
     TRAFFIC_RESERVED,
-    TRAFFIC_CASE
+    TRAFFIC_CASE,
+    TRAFFIC_PIPELINE
   } traffic_t;
 
   typedef enum int {
@@ -60,8 +61,8 @@ module mpc_tb;
   // ports
   logic        clk = 1'b0;
   logic        aclk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        aresetn = 1'b1;
+  logic        rst_n = 1'b0;
+  logic        aresetn = 1'b0;
   logic        smp_valid = 1'b0;
   logic [1:0]  smp_slot = '0;
   logic [95:0] smp_data = '0;
@@ -147,6 +148,7 @@ module mpc_tb;
   longint edge_no = 0;
   longint cycle_limit = 200000;
   bit     checks_armed = 1'b0;
+  bit     powered_up = 1'b0;
   bit     allow_config_in_refit = 1'b0;
 
   // register shadows
@@ -237,6 +239,25 @@ module mpc_tb;
   int           case_record_index;
   bit           case_refit_pending;
   int           case_compare_refit;
+
+  // pipeline test
+  bit           probe_placement;
+  bit           defer_active;
+  longint       defer_from;
+  longint       deferred_edge [$];
+  int           deferred_channel [$];
+  int           deferred_bin [$];
+  longint       deferred_delta [$];
+  bit           stash_active;
+  logic [63:0]  stashed_record [$];
+  longint       stashed_edge [$];
+  longint       placed_toggle;
+  longint       probe_from;
+  longint       probe_to;
+  longint       seven_from;
+  longint       seven_to;
+  longint       stream_from;
+  longint       stream_to;
 
   // progress and failure
   function automatic void note(input string message);
@@ -489,10 +510,12 @@ module mpc_tb;
     edge_no = 0;
     checks_armed = 1'b0;
     allow_config_in_refit = 1'b0;
-    core_stage1 = 1'b0;
-    core_stage2 = 1'b0;
-    axi_stage1 = 1'b0;
-    axi_stage2 = 1'b0;
+    // The ports are low from time 0, but the reset acts only after the synchronizers have
+    // taken the low level at two aclk edges, so the models start released.
+    core_stage1 = 1'b1;
+    core_stage2 = 1'b1;
+    axi_stage1 = 1'b1;
+    axi_stage2 = 1'b1;
     refit_id = 0;
     refit_toggle_edge = 0;
     refit_records_seen = 0;
@@ -524,6 +547,17 @@ module mpc_tb;
     case_record_index = 0;
     case_refit_pending = 1'b0;
     case_compare_refit = -1;
+    probe_placement = 1'b0;
+    defer_active = 1'b0;
+    defer_from = NEVER;
+    stash_active = 1'b0;
+    placed_toggle = NEVER;
+    probe_from = NEVER;
+    probe_to = NEVER;
+    seven_from = NEVER;
+    seven_to = NEVER;
+    stream_from = NEVER;
+    stream_to = NEVER;
     for (int i = 0; i < 8; i++) begin
       slot_history[i] = '0;
       for (int j = 0; j < 8; j++) begin
@@ -626,6 +660,20 @@ module mpc_tb;
   endfunction
 
   function automatic void epoch_boundary(input longint at_edge);
+    // The delayed toggle of the pipeline test is placed later from the probe records.
+    if (probe_placement) begin
+      if (!toggle_pending) begin
+        if (model_overrun_count < 65535) begin
+          model_overrun_count++;
+        end
+        model_irq_status[1] = 1'b1;
+        note($sformatf("epoch boundary during refit %0d, toggle to be placed from the probe records", refit_id));
+      end
+      toggle_pending = 1'b1;
+      defer_active = 1'b1;
+      defer_from = at_edge + 1;
+      return;
+    end
     if (mandatory_left > 0) begin
       if (!toggle_pending) begin
         if (model_overrun_count < 65535) begin
@@ -639,6 +687,12 @@ module mpc_tb;
     else begin
       if (at_edge <= refit_tail_until) begin
         fail($sformatf("bench: epoch boundary at edge %0d may fall inside the clears of refit %0d", at_edge, refit_id));
+      end
+      // After a delayed toggle the design's boundary can come up to the slack
+      // later than the model's, so keep the bus idle after this edge as well.
+      if (boundary_slack > 0) begin
+        uncertain_from = at_edge;
+        uncertain_to = at_edge + boundary_slack;
       end
       start_refit(at_edge);
     end
@@ -664,7 +718,15 @@ module mpc_tb;
         if (code == 2) begin
           delta = -delta;
         end
-        hist[accum_half][channel][bin] = saturate32(hist[accum_half][channel][bin] + delta);
+        if (defer_active) begin
+          deferred_edge.push_back(at_edge);
+          deferred_channel.push_back(channel);
+          deferred_bin.push_back(bin);
+          deferred_delta.push_back(delta);
+        end
+        else begin
+          hist[accum_half][channel][bin] = saturate32(hist[accum_half][channel][bin] + delta);
+        end
         total_updates++;
         if (at_edge >= window_from && at_edge <= window_to) begin
           window_updates++;
@@ -697,7 +759,7 @@ module mpc_tb;
     last_refit_cycles = at_edge - refit_toggle_edge;
     refit_tail_until = at_edge + RECORD_MARGIN + CHANNEL_MARGIN * (31 - refit_last_enabled);
     note($sformatf("refit %0d: last record %0d cycles after the toggle", refit_id, last_refit_cycles));
-    if (toggle_pending) begin
+    if (toggle_pending && !probe_placement) begin
       if (refit_last_enabled != 31) begin
         fail("bench: a delayed toggle needs channel 31 enabled to be placed");
       end
@@ -714,6 +776,17 @@ module mpc_tb;
     int      channel;
 
     channel = int'(data[63:59]);
+
+    // hold the records of the refit that follows an unplaced toggle
+    if (stash_active && mandatory_left == 0) begin
+      stashed_record.push_back(data);
+      stashed_edge.push_back(at_edge);
+      if (channel == 27) begin
+        resolve_toggle();
+      end
+      return;
+    end
+
     model_record_count = (model_record_count + 1) & 16'hFFFF;
     if (data[1]) begin
       model_irq_status[3] = 1'b1;
@@ -771,6 +844,99 @@ module mpc_tb;
         refit_records_done(at_edge);
       end
     end
+  endfunction
+
+  // toggle placement from the probe records
+  function automatic logic [63:0] probe_expected(input int channel, input longint toggle_edge);
+    longint      h [64];
+    logic [31:0] words [128];
+    for (int n = 0; n < 64; n++) begin
+      h[n] = hist[accum_half][channel][n];
+    end
+    foreach (deferred_edge[i]) begin
+      if (deferred_channel[i] == channel && deferred_edge[i] < toggle_edge) begin
+        h[deferred_bin[i]] = saturate32(h[deferred_bin[i]] + deferred_delta[i]);
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      words[i] = shape_shadow[shape_of(channel) * 128 + i];
+    end
+    return fit_record(channel, h, words);
+  endfunction
+
+  function automatic void place_toggle(input longint toggle_edge);
+    // finish earlier updates in the old half
+    foreach (deferred_edge[i]) begin
+      if (deferred_edge[i] < toggle_edge) begin
+        hist[accum_half][deferred_channel[i]][deferred_bin[i]] =
+          saturate32(hist[accum_half][deferred_channel[i]][deferred_bin[i]] + deferred_delta[i]);
+      end
+    end
+    toggle_pending = 1'b0;
+    defer_active = 1'b0;
+    probe_placement = 1'b0;
+    start_refit(toggle_edge - 1);
+
+    // move later updates to the new half
+    foreach (deferred_edge[i]) begin
+      if (deferred_edge[i] >= toggle_edge) begin
+        hist[accum_half][deferred_channel[i]][deferred_bin[i]] =
+          saturate32(hist[accum_half][deferred_channel[i]][deferred_bin[i]] + deferred_delta[i]);
+      end
+    end
+    deferred_edge.delete();
+    deferred_channel.delete();
+    deferred_bin.delete();
+    deferred_delta.delete();
+
+    // restart the epoch count at the toggle
+    epoch_count_value = edge_no - toggle_edge + 1;
+    if (epoch_count_value >= epoch_limit() - 1) begin
+      fail($sformatf("bench: toggle placed at edge %0d after the next boundary was due", toggle_edge));
+    end
+    placed_toggle = toggle_edge;
+  endfunction
+
+  // Only one edge makes both probe records come out as they did.
+  function automatic void resolve_toggle();
+    logic [63:0] record23;
+    logic [63:0] record27;
+    bit          have23;
+    longint      found [$];
+    longint      toggle_edge;
+    have23 = 1'b0;
+    foreach (stashed_record[i]) begin
+      if (stashed_record[i][63:59] == 5'd23) begin
+        record23 = stashed_record[i];
+        have23 = 1'b1;
+      end
+      if (stashed_record[i][63:59] == 5'd27) begin
+        record27 = stashed_record[i];
+      end
+    end
+    if (!have23) begin
+      fail("bench: probe record of channel 23 missing before channel 27");
+    end
+    for (longint t = defer_from; t <= edge_no; t++) begin
+      if (probe_expected(27, t) == record27 && (!have23 || probe_expected(23, t) == record23)) begin
+        found.push_back(t);
+      end
+    end
+    if (found.size() != 1) begin
+      fail($sformatf("%0d toggle edges from %0d to %0d explain the probe records %016h and %016h",
+                     found.size(), defer_from, edge_no, record23, record27));
+    end
+    toggle_edge = (found.size() > 0) ? found[0] : defer_from;
+    note($sformatf("probe records place the delayed toggle at edge %0d", toggle_edge));
+    place_toggle(toggle_edge);
+
+    // compare the held records with the placed refit
+    stash_active = 1'b0;
+    foreach (stashed_record[i]) begin
+      take_record(stashed_record[i], stashed_edge[i]);
+    end
+    stashed_record.delete();
+    stashed_edge.delete();
   endfunction
 
   // core reset acting at this at_edge
@@ -875,7 +1041,7 @@ module mpc_tb;
       core_stage1 = rst_n;
       if (core_stage2 && !next_stage2) begin
         reset_core_model();
-        checks_armed = 1'b1;
+        checks_armed = powered_up;
         note("core reset acts");
       end
       if (!core_stage2 && next_stage2) begin
@@ -941,6 +1107,25 @@ module mpc_tb;
         bus[12*lane +: 12] = make_lane(code, $urandom_range(63), $urandom_range(15));
       end
       dense_phase++;
+    end
+    else if (traffic == TRAFFIC_PIPELINE) begin
+      // +7 and +1 on channel 31 bin 63, probes on channels 27 and 23 bin 20 in turn
+      bus = {1'b0, 2'd3, 96'h0};
+      if (at_edge >= seven_from && at_edge < seven_to && (at_edge - seven_from) % 2 == 0) begin
+        bus[12*7 +: 12] = make_lane(1, 63, 7);
+      end
+      if (at_edge >= stream_from && at_edge < stream_to && (at_edge - stream_from) % 2 == 0) begin
+        bus[12*7 +: 12] = make_lane(1, 63, 1);
+      end
+      if (at_edge >= probe_from && at_edge < probe_to) begin
+        if ((at_edge - probe_from) % 2 == 0) begin
+          bus[12*6 +: 12] = make_lane(1, 20, 1);
+        end
+        else begin
+          bus[12*5 +: 12] = make_lane(1, 20, 1);
+        end
+      end
+      bus[98] = (bus[95:0] != 0);
     end
     else if (traffic == TRAFFIC_RESERVED) begin
       bus[98] = 1'b1;
@@ -1015,7 +1200,7 @@ module mpc_tb;
     longint old_limit;
     longint new_limit;
     longint low;
-    if (edge_a == NEVER || edge_no < edge_a || epoch_unknown || toggle_pending) begin
+    if (edge_a == NEVER || edge_no < edge_a || epoch_unknown || toggle_pending || probe_placement) begin
       return;
     end
     old_limit = (old_value[19:0] == 0) ? 1 : longint'(old_value[19:0]);
@@ -1416,6 +1601,7 @@ module mpc_tb;
 
   task automatic start_core();
     @(negedge clk);
+    powered_up = 1'b1;
     rst_n = 1'b0;
     aresetn = 1'b0;
     drop_axi();
@@ -1424,6 +1610,9 @@ module mpc_tb;
     aresetn = 1'b1;
     note("both resets released");
     wait_cycles(4);
+    while (edge_a == NEVER) begin
+      @(negedge clk);
+    end
   endtask
 
   // shapes
@@ -1994,13 +2183,17 @@ module mpc_tb;
       ready_mode = READY_RANDOM;
       wait_toggle(refit_id + 1, 4000);
       write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
-      wait_records(refit_id, 8000);
+      wait_refit_finished(refit_id, 8000);
       wait_cycles($urandom_range(1500));
 
       // random transfer, both resets at a random cycle of it
       kind = $urandom_range(2);
       address = (kind == 0) ? ADDR_SELECT_HI : (kind == 1) ? ADDR_SHAPE + 12'(4 * $urandom_range(100, 80)) : ADDR_STATUS;
-      old_value = (kind == 1) ? shape_shadow[address[10:2]] : 32'h0;
+      // words above 79 are never loaded, so take the old value from the memory itself
+      old_value = 32'h0;
+      if (kind == 1) begin
+        read_value(address, old_value);
+      end
       value = $urandom;
       delay = $urandom_range(15);
       note($sformatf("round %0d: both resets %0d cycles into a transfer to %03h", round, delay, address));
@@ -2596,6 +2789,168 @@ module mpc_tb;
     wait_records(3, 9000);
   endtask
 
+  // bank pipeline and half ownership
+  // Shape 0 weighs bin n by n + 1 and its inverse entries pass x0 and x1 through, so a is the
+  // weighted sum of the half and any misplaced or lost update changes the record.
+  task automatic load_pipeline_shape();
+    logic [31:0] words [80];
+    for (int i = 0; i < 32; i++) begin
+      words[i] = {16'(2 * i + 2), 16'(2 * i + 1)};
+    end
+    for (int d = 0; d < 16; d++) begin
+      words[32 + 3*d] = inverse_word(64'sd8388607);
+      words[33 + 3*d] = inverse_word(0);
+      words[34 + 3*d] = inverse_word(64'sd8388607);
+    end
+    write_shape(0, words);
+  endtask
+
+  function automatic logic [98:0] single_update(input int lane, input int slot, input int code, input int bin,
+                                                input int sample);
+    logic [98:0] bus;
+    bus = {1'b1, 2'(slot), 96'h0};
+    bus[12*lane +: 12] = make_lane(code, bin, sample);
+    return bus;
+  endfunction
+
+  // Write EPOCH_CYCLES = 1 during the refit, so the toggle waits for the refit to end with the clears
+  // of channel 31, and find that toggle from the probe records of the next refit.
+  task automatic clear_beside_toggle(input int pass, inout longint refit_length);
+    logic [31:0] data;
+    longint      boundary;
+    longint      old_read;
+    longint      new_read;
+    longint      predicted;
+    longint      first_update;
+    longint      length;
+    int          old_count;
+    int          refit;
+
+    // schedule +7 on channel 31 and drain updates on channel 0 before the boundary
+    length = epoch_limit();
+    boundary = epoch_start_edge + length;
+    seven_from = edge_no + 20;
+    seven_to = seven_from + 200;
+    scripted[boundary - 4] = single_update(0, 0, 1, 0, 1);
+    scripted[boundary - 3] = single_update(0, 0, 1, 0, 2);
+    scripted[boundary - 2] = single_update(0, 0, 1, 0, 4);
+    scripted[boundary - 1] = single_update(0, 0, 1, 0, -8);
+    if (seven_to + 10 >= boundary || shadow_channel_enable[31]) begin
+      fail("bench: pass not set up within its epoch");
+    end
+    refit = refit_id + 1;
+    wait_toggle(refit, 2 * epoch_limit());
+    if (refit_toggle_edge + 1 != boundary) begin
+      fail($sformatf("bench: refit %0d toggled at %0d, expected %0d", refit, refit_toggle_edge + 1, boundary));
+    end
+
+    // overrun, toggle held until the refit ends
+    wait_cycles(100);
+    probe_placement = 1'b1;
+    write_ok(ADDR_EPOCH_CYCLES, 32'h1);
+    write_ok(ADDR_EPOCH_CYCLES, 32'(length));
+    stash_active = 1'b1;
+    probe_from = boundary + 300;
+    probe_to = NEVER;
+    stream_from = NEVER;
+    // The first pass measures the refit. The later passes start the +1 updates at the predicted
+    // toggle edge and at the edge after it.
+    predicted = boundary + refit_length;
+    if (pass > 1) begin
+      stream_from = predicted + pass - 2;
+      stream_to = stream_from + 200;
+    end
+    if (edge_no >= probe_from) begin
+      fail("bench: probe window started late");
+    end
+
+    // watch EPOCH_COUNT for the toggle
+    wait_until_edge(probe_from);
+    old_count = model_epoch_count;
+    old_read = probe_from;
+    new_read = NEVER;
+    while (new_read == NEVER && edge_no < probe_from + 20000) begin
+      read_value(ADDR_STATUS, data);
+      if (int'(data[31:16]) == old_count) begin
+        old_read = last_ar_edge;
+      end
+      else begin
+        new_read = last_r_edge;
+      end
+    end
+    probe_to = edge_no + 40;
+    if (pass == 1) begin
+      stream_from = edge_no + 2;
+      stream_to = stream_from + 200;
+    end
+    wait_refit_finished(refit + 1, 20000);
+    if (placed_toggle == NEVER || placed_toggle <= old_read || placed_toggle > new_read) begin
+      fail($sformatf("delayed toggle placed at edge %0d, STATUS reads bound it to %0d .. %0d",
+                     placed_toggle, old_read + 1, new_read));
+    end
+    first_update = stream_from;
+    while (first_update < placed_toggle) begin
+      first_update += 2;
+    end
+    note($sformatf("pass %0d: toggle at edge %0d (%0d after the boundary), first +1 after it at +%0d",
+                   pass, placed_toggle, placed_toggle - boundary, first_update - placed_toggle));
+    if (pass > 1 && first_update - placed_toggle != pass - 2) begin
+      fail($sformatf("bench: pass %0d aimed its first +1 at toggle + %0d, the toggle came at %0d, not %0d",
+                     pass, pass - 2, placed_toggle, predicted));
+    end
+    if (pass == 1) begin
+      refit_length = placed_toggle - boundary;
+    end
+    placed_toggle = NEVER;
+
+    // channel 31 fits the half that took the +1 updates
+    write_ok(ADDR_CHANNEL_ENABLE, shadow_channel_enable | 32'h8000_0000);
+    wait_toggle(refit + 2, 2 * length);
+    wait_refit_finished(refit + 2, 20000);
+    write_ok(ADDR_CHANNEL_ENABLE, shadow_channel_enable & 32'h7FFF_FFFF);
+  endtask
+
+  task automatic test_pipeline();
+    longint refit_length;
+    longint a_edge;
+    cycle_limit = 70000;
+    start_core();
+    traffic = TRAFFIC_PIPELINE;
+    ready_mode = READY_HIGH;
+
+    // first samples after reset on channel 31, forwarding distances on channel 0 bin 12
+    a_edge = edge_a;
+    scripted[a_edge - 2] = single_update(7, 3, 1, 63, 6);
+    scripted[a_edge - 1] = single_update(7, 3, 1, 63, 5);
+    scripted[a_edge]     = single_update(7, 3, 1, 63, 3);
+    scripted[a_edge + 1] = single_update(7, 3, 2, 63, 2);
+    scripted[a_edge + 2] = single_update(7, 3, 1, 63, 7);
+    scripted[a_edge + 3] = single_update(7, 3, 1, 63, 4);
+    scripted[a_edge + 10] = single_update(0, 0, 1, 12, 1);
+    scripted[a_edge + 12] = single_update(0, 0, 1, 12, 2);
+    scripted[a_edge + 13] = single_update(0, 0, 1, 12, 4);
+    for (int distance = 1; distance <= 5; distance++) begin
+      scripted[a_edge + 15 * distance + 15] = single_update(0, 0, 1, 12, 3);
+      scripted[a_edge + 15 * distance + 15 + distance] = single_update(0, 0, 2, 12, -5);
+    end
+    write_ok(ADDR_EPOCH_CYCLES, 32'd5000);
+    write_ok(ADDR_CHANNEL_ENABLE, 32'h8000_0001);
+    if (edge_no >= a_edge) begin
+      fail("bench: configuration not written before edge A");
+    end
+    load_pipeline_shape();
+    wait_refit_finished(1, 12000);
+    note("first samples and forwarding distances checked in refit 1");
+
+    // channel 0 and the probes stay enabled, so every refit before a delayed toggle takes equally long
+    write_ok(ADDR_CHANNEL_ENABLE, 32'h0880_0001);
+    refit_length = 0;
+    for (int pass = 1; pass <= 3; pass++) begin
+      clear_beside_toggle(pass, refit_length);
+    end
+    check_read(ADDR_OVERRUN_COUNT, 32'(model_overrun_count), "OVERRUN_COUNT after the delayed toggles");
+  endtask
+
   // test selection
   initial begin
     init_bench();
@@ -2608,11 +2963,13 @@ module mpc_tb;
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d", test_name, seed));
 
-    // Let the synchronizers settle high before the first assertion. Flops with an asynchronous
-    // reset see the reset only when it falls.
+    // Hold both resets from time 0, then release them. Flops on gated clocks see an asynchronous
+    // reset only when it falls, so the test asserts both resets again before it judges any output.
+    repeat (6) @(posedge aclk);
     rst_n = 1'b1;
     aresetn = 1'b1;
-    repeat (3) @(posedge aclk);
+    repeat (4) @(posedge aclk);
+
     case (test_name)
       "workload": test_workload();
       "cases": test_cases();
@@ -2624,6 +2981,7 @@ module mpc_tb;
       "overrun": test_overrun();
       "axi": test_axi();
       "shape_lock": test_shape_lock();
+      "pipeline": test_pipeline();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -31,18 +31,43 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   realtime     port0_time;
   realtime     port1_time;
 
+  // Each port draws from its own generator, seeded from the instance name, so the values do
+  // not depend on the order in which processes of one time step call $urandom.
+  logic [31:0] noise0;
+  logic [31:0] noise1;
+
+  function automatic logic [31:0] next_noise(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
   // power-up contents are unknown
   initial begin
+    string name;
+    name = $sformatf("%m");
+    noise0 = 32'h811C_9DC5;
+    foreach (name[i]) begin
+      noise0 = (noise0 ^ 32'(name[i])) * 32'h0100_0193;
+    end
+    noise0 = (noise0 == 0) ? 32'h1 : noise0;
+    noise1 = next_noise(~noise0 | 32'h1);
     for (int i = 0; i < 512; i++) begin
-      mem[i] = $urandom;
+      noise0 = next_noise(noise0);
+      mem[i] = noise0;
     end
     csb0_reg = 1'b1;
     web0_reg = 1'b1;
     csb1_reg = 1'b1;
     port0_time = -1.0;
     port1_time = -1.0;
-    dout0 = $urandom;
-    dout1 = $urandom;
+    noise0 = next_noise(noise0);
+    dout0 = noise0;
+    noise1 = next_noise(noise1);
+    dout1 = noise1;
   end
 
   // register port 0; output unknown from shortly after the edge
@@ -54,7 +79,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     din0_reg = din0;
     port0_time = $realtime;
     #(HOLD_DELAY);
-    dout0 = $urandom;
+    noise0 = next_noise(noise0);
+    dout0 = noise0;
   end
 
   // register port 1
@@ -63,7 +89,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     addr1_reg = addr1;
     port1_time = $realtime;
     #(HOLD_DELAY);
-    dout1 = $urandom;
+    noise1 = next_noise(noise1);
+    dout1 = noise1;
   end
 
   // The array is undefined when port 1 reads the word that port 0 writes on the same edge,

@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, with ideal clocks before the tree.
+Figures that rest on the SRAM's typical-only Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - :doc:`synth-01-fit-bins`
+     - f158ffd
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.285 to 0.390
+   * - :doc:`place-01-trial`
+     - f158ffd
+     - placement
+     - -1.949 (global-route wires), +0.072 (placement wires)
+     - -14.5
+     - +0.141
+     - 5
+     - not run
+     - 0.418
