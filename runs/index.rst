@@ -35,3 +35,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 5
      - not run
      - 0.418
+   * - :doc:`place-02-queue`
+     - 0e76e58
+     - placement
+     - +0.661 (global-route wires), +1.668 (placement wires)
+     - 0
+     - +0.135
+     - 5
+     - not run
+     - 0.389

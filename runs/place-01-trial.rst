@@ -66,6 +66,6 @@ registered before the counter and the interrupt bit; the h read and the
 multipliers get a pipeline stage each. ``FIT_BINS`` goes to 1 (see the
 synthesis record), which also removes two of the three read multiplexers.
 
-The picture (doc/images/mpc_place.png) shows the fit engine's h array
+The placement picture, which placement 2 left much the same, shows the fit engine's h array
 spread down the central channel to the second bank row, which is meant for
 the transport registers and the load chains, and the east strip unused.

@@ -27,9 +27,11 @@ module mpc_tb;
 
   // bench limits
   localparam int     AXI_TIMEOUT    = 3000;
+  localparam longint FIT_LIMIT      = 1200;
   localparam longint CHANNEL_MARGIN = 260;
   localparam longint RECORD_MARGIN  = 150;
   localparam longint TOGGLE_SLACK   = 24;
+  localparam longint BOUNDARY_LEAD  = 400;
   localparam longint NEVER          = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int     CASE_LINES     = 32768;
 
@@ -184,6 +186,7 @@ module mpc_tb;
   longint boundary_slack;
   longint uncertain_from;
   longint uncertain_to;
+  longint boundary_settled;
 
   // refit model
   expect_t expect_q[$];
@@ -195,6 +198,10 @@ module mpc_tb;
   int      refit_records_seen;
   longint  previous_record_edge;
   int      previous_record_refit;
+  longint  progress_edge;
+  longint  progress_stalls;
+  int      progress_channel;
+  longint  stall_cycles;
   longint  longest_record_interval;
   longint  last_refit_cycles;
   int      record_alternative [32];
@@ -252,6 +259,8 @@ module mpc_tb;
   logic [63:0]  stashed_record [$];
   longint       stashed_edge [$];
   longint       placed_toggle;
+  longint       toggle_after;
+  longint       toggle_by;
   longint       probe_from;
   longint       probe_to;
   longint       seven_from;
@@ -498,6 +507,7 @@ module mpc_tb;
     boundary_slack = 0;
     uncertain_from = NEVER;
     uncertain_to = NEVER;
+    boundary_settled = 0;
     mandatory_left = 0;
     refit_tail_until = 0;
     refit_last_enabled = -1;
@@ -521,6 +531,10 @@ module mpc_tb;
     refit_records_seen = 0;
     previous_record_edge = 0;
     previous_record_refit = -1;
+    progress_edge = 0;
+    progress_stalls = 0;
+    progress_channel = -1;
+    stall_cycles = 0;
     longest_record_interval = 0;
     last_refit_cycles = 0;
     allow_epoch_unknown = 1'b0;
@@ -552,6 +566,8 @@ module mpc_tb;
     defer_from = NEVER;
     stash_active = 1'b0;
     placed_toggle = NEVER;
+    toggle_after = NEVER;
+    toggle_by = NEVER;
     probe_from = NEVER;
     probe_to = NEVER;
     seven_from = NEVER;
@@ -606,6 +622,9 @@ module mpc_tb;
     epoch_start_edge = at_edge + 1;
     refit_id++;
     refit_toggle_edge = at_edge;
+    progress_edge = at_edge + 7;
+    progress_stalls = stall_cycles;
+    progress_channel = -1;
     refit_records_seen = 0;
     refit_last_enabled = -1;
     mandatory_left = 0;
@@ -693,6 +712,7 @@ module mpc_tb;
       if (boundary_slack > 0) begin
         uncertain_from = at_edge;
         uncertain_to = at_edge + boundary_slack;
+        boundary_settled = at_edge + boundary_slack;
       end
       start_refit(at_edge);
     end
@@ -837,6 +857,11 @@ module mpc_tb;
     previous_record_refit = entry.refit;
     previous_record_edge = at_edge;
     refit_records_seen++;
+    if (entry.refit == refit_id) begin
+      progress_edge = at_edge;
+      progress_stalls = stall_cycles;
+      progress_channel = channel;
+    end
 
     if (!entry.optional) begin
       mandatory_left--;
@@ -904,6 +929,8 @@ module mpc_tb;
     bit          have23;
     longint      found [$];
     longint      toggle_edge;
+    longint      first;
+    longint      last;
     have23 = 1'b0;
     foreach (stashed_record[i]) begin
       if (stashed_record[i][63:59] == 5'd23) begin
@@ -917,16 +944,26 @@ module mpc_tb;
     if (!have23) begin
       fail("bench: probe record of channel 23 missing before channel 27");
     end
-    for (longint t = defer_from; t <= edge_no; t++) begin
+
+    // search only between the STATUS reads that saw the old and the new EPOCH_COUNT
+    first = defer_from;
+    last = edge_no;
+    if (toggle_after != NEVER && toggle_after + 1 > first) begin
+      first = toggle_after + 1;
+    end
+    if (toggle_by < last) begin
+      last = toggle_by;
+    end
+    for (longint t = first; t <= last; t++) begin
       if (probe_expected(27, t) == record27 && (!have23 || probe_expected(23, t) == record23)) begin
         found.push_back(t);
       end
     end
     if (found.size() != 1) begin
       fail($sformatf("%0d toggle edges from %0d to %0d explain the probe records %016h and %016h",
-                     found.size(), defer_from, edge_no, record23, record27));
+                     found.size(), first, last, record23, record27));
     end
-    toggle_edge = (found.size() > 0) ? found[0] : defer_from;
+    toggle_edge = (found.size() > 0) ? found[0] : first;
     note($sformatf("probe records place the delayed toggle at edge %0d", toggle_edge));
     place_toggle(toggle_edge);
 
@@ -941,6 +978,9 @@ module mpc_tb;
 
   // core reset acting at this at_edge
   function automatic void check_result_port(input bit core_acting);
+    if (res_valid === 1'b1 && res_ready !== 1'b1) begin
+      stall_cycles++;
+    end
     if (!checks_armed) begin
       hold_pending = 1'b0;
       return;
@@ -1206,7 +1246,18 @@ module mpc_tb;
     old_limit = (old_value[19:0] == 0) ? 1 : longint'(old_value[19:0]);
     new_limit = epoch_limit();
     low = (old_limit < new_limit) ? old_limit : new_limit;
-    if (epoch_count_value + 64 + boundary_slack >= low - 1) begin
+
+    // A write that lands within the slack after a boundary may reach the design before its boundary.
+    if (last_aw_edge <= boundary_settled || last_w_edge <= boundary_settled) begin
+      if (allow_epoch_unknown) begin
+        epoch_unknown = 1'b1;
+        note("epoch model stops: EPOCH_CYCLES written within the boundary slack");
+      end
+      else begin
+        fail("bench: EPOCH_CYCLES written within the boundary slack");
+      end
+    end
+    else if (epoch_count_value + 64 + boundary_slack >= low - 1) begin
       if (allow_epoch_unknown) begin
         epoch_unknown = 1'b1;
         note("epoch model stops: EPOCH_CYCLES written near the count");
@@ -1513,30 +1564,74 @@ module mpc_tb;
     end
   endtask
 
-  task automatic wait_records(input int id, input longint limit);
+  // bound of a refit that fits the given number of channels
+  function automatic longint refit_limit(input int fitted);
+    return 7 + longint'(fitted) * FIT_LIMIT + longint'(32 - fitted) * CHANNEL_MARGIN + RECORD_MARGIN;
+  endfunction
+
+  // Time the next mandatory record from the last progress of the refit, one visit bound for each
+  // channel up to it. Cycles in which a record waits for res_ready are not counted, because the
+  // engine starts no channel then.
+  function automatic longint record_budget(output int channel);
+    bit     fitted [32];
+    longint budget;
+    channel = -1;
+    fitted = '{default: 1'b0};
+    foreach (expect_q[i]) begin
+      fitted[expect_q[i].channel] = 1'b1;
+      if (channel < 0 && !expect_q[i].optional) begin
+        channel = expect_q[i].channel;
+      end
+    end
+    budget = RECORD_MARGIN;
+    for (int c = progress_channel + 1; c <= channel; c++) begin
+      budget += fitted[c] ? FIT_LIMIT : CHANNEL_MARGIN;
+    end
+    return budget;
+  endfunction
+
+  // cycles left until the next mandatory record is due, with no stall on the way
+  function automatic longint next_record_wait();
+    int channel;
+    return progress_edge + record_budget(channel) - edge_no;
+  endfunction
+
+  task automatic wait_records(input int id, input longint start_limit);
     longint start;
+    longint working;
+    longint budget;
+    longint budget_from;
+    int     channel;
     start = edge_no;
+    budget_from = -1;
     while (refit_id < id || (refit_id == id && mandatory_left > 0)) begin
       @(negedge clk);
-      if (edge_no - start > limit) begin
-        if (expect_q.size() > 0) begin
-          fail($sformatf("refit %0d: record of channel %0d missing after %0d cycles", id, expect_q[0].channel, limit));
+      if (refit_id < id) begin
+        if (edge_no - start > start_limit) begin
+          fail($sformatf("refit %0d did not start within %0d cycles", id, start_limit));
+          return;
         end
-        else begin
-          fail($sformatf("refit %0d did not start within %0d cycles", id, limit));
+      end
+      else if (mandatory_left > 0) begin
+        if (budget_from != progress_edge) begin
+          budget = record_budget(channel);
+          budget_from = progress_edge;
         end
-        return;
+        working = edge_no - progress_edge - (stall_cycles - progress_stalls);
+        if (working > budget) begin
+          fail($sformatf("refit %0d: record of channel %0d missing %0d working cycles after the last progress at edge %0d",
+                         id, channel, budget, progress_edge));
+          return;
+        end
       end
     end
   endtask
 
   // The clears after the last record take a time that depends on the traffic, so poll REFIT_BUSY.
-  task automatic wait_refit_finished(input int id, input longint limit);
+  task automatic wait_refit_finished(input int id, input longint start_limit);
     logic [31:0] data;
     logic [1:0]  response;
-    longint      start;
-    wait_records(id, limit);
-    start = edge_no;
+    wait_records(id, start_limit);
     forever begin
       axi_read(ADDR_STATUS, data, response);
       if (refit_id != id) begin
@@ -1549,12 +1644,28 @@ module mpc_tb;
         end
         break;
       end
-      if (edge_no - start > limit) begin
-        fail($sformatf("REFIT_BUSY still 1 %0d cycles after the last record of refit %0d", limit, id));
+      if (last_ar_edge > refit_tail_until) begin
+        fail($sformatf("refit %0d: REFIT_BUSY still 1 at edge %0d, the end was due by edge %0d",
+                       id, last_ar_edge, refit_tail_until));
         break;
       end
       wait_cycles(30);
     end
+  endtask
+
+  // epoch placement
+  task automatic hold_epoch();
+    wait_until_edge(boundary_settled + 1);
+    write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
+  endtask
+
+  // End the running epoch length cycles after its start, or BOUNDARY_LEAD cycles from now if that
+  // is later, so that a refit which ran long never meets the boundary.
+  task automatic end_epoch_at(input longint length);
+    longint earliest;
+    wait_until_edge(boundary_settled + 1);
+    earliest = epoch_count_value + BOUNDARY_LEAD;
+    write_ok(ADDR_EPOCH_CYCLES, 32'((length > earliest) ? length : earliest));
   endtask
 
   task automatic wait_res_valid(input longint limit, output longint at_edge);
@@ -1722,7 +1833,7 @@ module mpc_tb;
     traffic = TRAFFIC_DENSE;
     write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
     note("densest legal edges during the refit");
-    wait_records(1, 40000);
+    wait_records(1, 0);
     rate = real'(window_updates) / real'(window);
     if (error_count == 0) begin
       $display("FIGURE bin_updates_per_cycle %0.2f", rate);
@@ -1731,12 +1842,12 @@ module mpc_tb;
     end
 
     // check the histograms built beside the loads
-    wait_refit_finished(1, 1000);
+    wait_refit_finished(1, 0);
     write_ok(ADDR_CHANNEL_ENABLE, 32'h8421_8421);
     write_ok(ADDR_EPOCH_CYCLES, 32'(epoch_count_value + 1000));
     wait_toggle(2, 3000);
     traffic = TRAFFIC_IDLE;
-    wait_records(2, 20000);
+    wait_records(2, 0);
   endtask
 
   // case files from the reference model
@@ -1814,7 +1925,8 @@ module mpc_tb;
       fail($sformatf("case %s: configuration not loaded within epoch 0", name));
     end
     wait_toggle(refit_id + 1, 2 * epoch_limit());
-    wait_records(refit_id, 40000);
+    hold_epoch();
+    wait_records(refit_id, 0);
     if (case_record_index != case_record_count) begin
       fail($sformatf("case %s: %0d of %0d file records seen", name, case_record_index, case_record_count));
     end
@@ -1848,10 +1960,12 @@ module mpc_tb;
     for (int epoch = 1; epoch <= 3; epoch++) begin
       wait_toggle(epoch, 20000);
       ready_mode = (epoch == 2) ? READY_RANDOM : READY_HIGH;
-      wait_refit_finished(epoch, 11000);
+      hold_epoch();
+      wait_refit_finished(epoch, 0);
       if (epoch < 3) begin
         write_ok(ADDR_CHANNEL_ENABLE, random_channels(4, 31));
         write_ok(ADDR_SELECT_HI, random_selects(4));
+        end_epoch_at(12000);
       end
     end
 
@@ -2007,8 +2121,8 @@ module mpc_tb;
     traffic = TRAFFIC_RANDOM;
     check_read(ADDR_STATUS, 32'h1, "STATUS after edge A");
     wait_toggle(refit_id + 1, 3000);
-    write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
-    wait_records(refit_id, 30000);
+    hold_epoch();
+    wait_records(refit_id, 0);
   endtask
 
   // aresetn alone, in each cycle of a transfer
@@ -2143,6 +2257,7 @@ module mpc_tb;
 
     // shape memory writes waiting on a running fit
     wait_toggle(1, 12000);
+    hold_epoch();
     while (!res_valid && mandatory_left > 0) begin
       @(negedge clk);
     end
@@ -2151,7 +2266,7 @@ module mpc_tb;
       axi_reset_transfer(0, ADDR_SHAPE + 12'(4 * (120 + offset % 8)), $urandom, offset, 1'b1);
     end
     note("aresetn during shape memory writes waiting on fits done");
-    wait_refit_finished(1, 12000);
+    wait_refit_finished(1, 0);
     check_read(ADDR_SHAPE_LOCK, shadow_shape_lock, "SHAPE_LOCK kept across aresetn");
     if (irq !== 1'b1) begin
       fail("irq did not return after aresetn");
@@ -2167,7 +2282,7 @@ module mpc_tb;
     logic [1:0]  response;
     int          kind;
     int          delay;
-    cycle_limit = 50000;
+    cycle_limit = 60000;
     start_core();
     ready_mode = READY_HIGH;
     traffic = TRAFFIC_IDLE;
@@ -2182,8 +2297,8 @@ module mpc_tb;
       write_ok(ADDR_IRQ_ENABLE, 32'($urandom_range(15)));
       ready_mode = READY_RANDOM;
       wait_toggle(refit_id + 1, 4000);
-      write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
-      wait_refit_finished(refit_id, 8000);
+      hold_epoch();
+      wait_refit_finished(refit_id, 0);
       wait_cycles($urandom_range(1500));
 
       // random transfer, both resets at a random cycle of it
@@ -2236,8 +2351,8 @@ module mpc_tb;
     write_ok(ADDR_EPOCH_CYCLES, 32'd1200);
     write_ok(ADDR_CHANNEL_ENABLE, random_channels(3, 9));
     wait_toggle(refit_id + 1, 4000);
-    write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
-    wait_records(refit_id, 8000);
+    hold_epoch();
+    wait_records(refit_id, 0);
   endtask
 
   // stalled result stream
@@ -2258,7 +2373,8 @@ module mpc_tb;
 
     // first record held while AXI goes on
     wait_toggle(1, 12000);
-    wait_res_valid(3000, offered);
+    hold_epoch();
+    wait_res_valid(next_record_wait(), offered);
     note("record held, AXI accesses while the stream is stalled");
     wait_cycles(100);
     start = edge_no;
@@ -2281,23 +2397,25 @@ module mpc_tb;
 
     // second stall inside the refit, then random ready
     accept_one(3000);
-    accept_one(3000);
+    accept_one(next_record_wait());
     wait_cycles(600);
     check_read(ADDR_STATUS, status_expected(1'b1, 1'b1), "STATUS in the second stall");
     ready_mode = READY_RANDOM;
-    wait_refit_finished(1, 12000);
+    wait_refit_finished(1, 0);
     check_read(ADDR_RECORD_COUNT, 32'(model_record_count), "RECORD_COUNT after stalls");
 
     // next epoch shows no lost clears
+    end_epoch_at(10000);
     wait_toggle(2, 12000);
-    wait_records(2, 12000);
+    hold_epoch();
+    wait_records(2, 0);
   endtask
 
   // boundary during a refit
   task automatic test_overrun();
     logic [31:0] data;
     longint      toggle_edge;
-    cycle_limit = 40000;
+    cycle_limit = 60000;
     start_core();
     traffic = TRAFFIC_RANDOM;
     update_percent = 70;
@@ -2328,7 +2446,7 @@ module mpc_tb;
 
     // release; the toggle follows the last record
     ready_mode = READY_HIGH;
-    wait_records(1, 6000);
+    wait_records(1, 0);
     toggle_edge = refit_toggle_edge;
     wait_cycles(200);
     check_read(ADDR_STATUS, status_expected(1'b1, 1'b1), "STATUS after the delayed toggle");
@@ -2338,14 +2456,15 @@ module mpc_tb;
     wait_until_edge(toggle_edge + 3000 + 3 * TOGGLE_SLACK + 100);
     check_read(ADDR_OVERRUN_COUNT, 32'd2, "OVERRUN_COUNT after the second overrun");
     ready_mode = READY_HIGH;
-    wait_records(2, 8000);
-    write_ok(ADDR_EPOCH_CYCLES, 32'hF_FFFF);
+    wait_records(2, 0);
+    hold_epoch();
 
     // the epoch after the second delayed toggle
-    wait_refit_finished(3, 8000);
+    wait_refit_finished(3, 0);
     write_ok(ADDR_EPOCH_CYCLES, 32'(epoch_count_value + 1000));
     wait_toggle(4, 3000);
-    wait_records(4, 8000);
+    hold_epoch();
+    wait_records(4, 0);
 
     // status bits and counter clears
     wait_cycles(50);
@@ -2647,7 +2766,7 @@ module mpc_tb;
     do begin
       wait_cycles(50);
       read_value(ADDR_STATUS, data);
-    end while (data[1] == 1'b1 && edge_no - start < 16000);
+    end while (data[1] == 1'b1 && edge_no - start < 2 * refit_limit(0));
     if (data[1] == 1'b1) begin
       fail("REFIT_BUSY still 1 long after one-cycle epochs ended");
     end
@@ -2679,7 +2798,7 @@ module mpc_tb;
     longint      offered;
     int          phase;
     int          shape3_channels [4];
-    cycle_limit = 45000;
+    cycle_limit = 60000;
     allow_config_in_refit = 1'b1;
     start_core();
     traffic = TRAFFIC_RANDOM;
@@ -2693,6 +2812,7 @@ module mpc_tb;
 
     // lock arrives while channel 4 of shape 2 is fitted
     wait_toggle(1, 10000);
+    hold_epoch();
     accept_one(3000);
     wait_cycles(40);
     lock_issue_edge = edge_no;
@@ -2729,7 +2849,7 @@ module mpc_tb;
     write_ok(ADDR_SHAPE_LOCK, 32'h0);
     ready_mode = READY_HIGH;
     ready_manual = 1'b0;
-    wait_refit_finished(1, 9000);
+    wait_refit_finished(1, 0);
     note("deterministic lock during refit 1 done");
 
     // shape 3 rewritten under lock at a random time of refit 2
@@ -2739,6 +2859,7 @@ module mpc_tb;
     write_ok(ADDR_SELECT_LO, 32'h0303_0000 | (random_selects(3) & ~32'h030F_0000));
     write_ok(ADDR_SELECT_HI, 32'h0300_0300 | (random_selects(3) & ~32'h3300_0300));
     make_shape(3, words);
+    end_epoch_at(10000);
     wait_toggle(2, 10000);
     for (int i = 0; i < 80; i++) begin
       saved[i] = shape_shadow[3 * 128 + i];
@@ -2758,12 +2879,13 @@ module mpc_tb;
         mandatory_left--;
       end
     end
+    hold_epoch();
     wait_cycles($urandom_range(2500, 100));
     note("lock and rewrite shape 3 during refit 2");
     write_ok(ADDR_SHAPE_LOCK, 32'h8);
     write_shape(3, words);
     write_ok(ADDR_SHAPE_LOCK, 32'h0);
-    wait_refit_finished(2, 9000);
+    wait_refit_finished(2, 0);
     for (int i = 0; i < 4; i++) begin
       if (record_alternative[shape3_channels[i]] == -2) begin
         record_alternative[shape3_channels[i]] = -1;
@@ -2785,8 +2907,10 @@ module mpc_tb;
                    record_alternative[8], record_alternative[12], record_alternative[20], record_alternative[28]));
 
     // the next refit shows the locked channels were cleared
+    end_epoch_at(10000);
     wait_toggle(3, 10000);
-    wait_records(3, 9000);
+    hold_epoch();
+    wait_records(3, 0);
   endtask
 
   // bank pipeline and half ownership
@@ -2826,7 +2950,8 @@ module mpc_tb;
     int          old_count;
     int          refit;
 
-    // schedule +7 on channel 31 and drain updates on channel 0 before the boundary
+    // end the epoch soon, with +7 on channel 31 and drain updates on channel 0 before the boundary
+    end_epoch_at(0);
     length = epoch_limit();
     boundary = epoch_start_edge + length;
     seven_from = edge_no + 20;
@@ -2848,7 +2973,7 @@ module mpc_tb;
     wait_cycles(100);
     probe_placement = 1'b1;
     write_ok(ADDR_EPOCH_CYCLES, 32'h1);
-    write_ok(ADDR_EPOCH_CYCLES, 32'(length));
+    hold_epoch();
     stash_active = 1'b1;
     probe_from = boundary + 300;
     probe_to = NEVER;
@@ -2869,7 +2994,7 @@ module mpc_tb;
     old_count = model_epoch_count;
     old_read = probe_from;
     new_read = NEVER;
-    while (new_read == NEVER && edge_no < probe_from + 20000) begin
+    while (new_read == NEVER && edge_no < probe_from + refit_limit(3)) begin
       read_value(ADDR_STATUS, data);
       if (int'(data[31:16]) == old_count) begin
         old_read = last_ar_edge;
@@ -2879,11 +3004,13 @@ module mpc_tb;
       end
     end
     probe_to = edge_no + 40;
+    toggle_after = old_read;
+    toggle_by = new_read;
     if (pass == 1) begin
       stream_from = edge_no + 2;
       stream_to = stream_from + 200;
     end
-    wait_refit_finished(refit + 1, 20000);
+    wait_refit_finished(refit + 1, refit_limit(3));
     if (placed_toggle == NEVER || placed_toggle <= old_read || placed_toggle > new_read) begin
       fail($sformatf("delayed toggle placed at edge %0d, STATUS reads bound it to %0d .. %0d",
                      placed_toggle, old_read + 1, new_read));
@@ -2902,18 +3029,22 @@ module mpc_tb;
       refit_length = placed_toggle - boundary;
     end
     placed_toggle = NEVER;
+    toggle_after = NEVER;
+    toggle_by = NEVER;
 
     // channel 31 fits the half that took the +1 updates
     write_ok(ADDR_CHANNEL_ENABLE, shadow_channel_enable | 32'h8000_0000);
-    wait_toggle(refit + 2, 2 * length);
-    wait_refit_finished(refit + 2, 20000);
+    end_epoch_at(0);
+    wait_toggle(refit + 2, 2 * epoch_limit());
+    hold_epoch();
+    wait_refit_finished(refit + 2, 0);
     write_ok(ADDR_CHANNEL_ENABLE, shadow_channel_enable & 32'h7FFF_FFFF);
   endtask
 
   task automatic test_pipeline();
     longint refit_length;
     longint a_edge;
-    cycle_limit = 70000;
+    cycle_limit = 100000;
     start_core();
     traffic = TRAFFIC_PIPELINE;
     ready_mode = READY_HIGH;
@@ -2933,13 +3064,18 @@ module mpc_tb;
       scripted[a_edge + 15 * distance + 15] = single_update(0, 0, 1, 12, 3);
       scripted[a_edge + 15 * distance + 15 + distance] = single_update(0, 0, 2, 12, -5);
     end
-    write_ok(ADDR_EPOCH_CYCLES, 32'd5000);
+    write_ok(ADDR_EPOCH_CYCLES, 32'd2000);
     write_ok(ADDR_CHANNEL_ENABLE, 32'h8000_0001);
     if (edge_no >= a_edge) begin
       fail("bench: configuration not written before edge A");
     end
     load_pipeline_shape();
-    wait_refit_finished(1, 12000);
+    if (refit_id > 0) begin
+      fail("bench: pipeline shape not loaded before refit 1");
+    end
+    wait_toggle(1, 4000);
+    hold_epoch();
+    wait_refit_finished(1, 0);
     note("first samples and forwarding distances checked in refit 1");
 
     // channel 0 and the probes stay enabled, so every refit before a delayed toggle takes equally long

@@ -13,18 +13,69 @@ memory).
 ![Placement of mpc](doc/images/mpc_place.png)
 
 The picture is the placed database of the run in
-[runs/place-01-trial.rst](runs/place-01-trial.rst): SRAM macros dark, bank
+[runs/place-02-queue.rst](runs/place-02-queue.rst): SRAM macros dark, bank
 pipeline registers blue, fit engine registers orange, scheduler purple,
 register file and AXI slave green, combinational cells grey, pins red. It
 is made by `make picture`.
 
 ## Status
 
-FIGURES_STATUS
+The design is not signed off. It is at the trial-netlist stage: the whole
+block at full size is specified, modelled, written, verified by its bench
+and placed at 13.333 ns. The clock trees, routing, GDS and the whole
+sign-off run come next, and the reduced outline after that. The figures
+below come from the RTL of commit 0e76e58 (`FIT_BINS` = 1), placed in
+[runs/place-02-queue.rst](runs/place-02-queue.rst), and from sign-off's
+bench run on the same RTL.
+
+Closed:
+
+- specification, reference model (33 tests), case files and two Murphi
+  models, each model shown to catch every planted fault;
+- RTL of every unit, lint-clean in Verilator and Yosys;
+- constraints for the `func` and `shift` modes, which pass sign-off's
+  early checks (lock, sdc, constrained, exceptions, taps) on the placed
+  database;
+- floorplan, pins, power grid and placement, held to the floorplan targets
+  by scripts/check_floorplan.py;
+- placed setup timing at ss_100C_1v60 with global-route wire estimates,
+  +0.661 ns, against a trial target of -0.67 ns.
+
+Open (each in signoff/pending where sign-off judges it):
+
+- BENCH_OPEN
+- scan chains are swapped in but not stitched, so the shift-mode scan
+  simulation has not run;
+- clock trees, routing, antennas, power, IR drop, DRC and LVS have not run;
+- the full sign-off run, gate-level simulation and equivalence have not
+  run;
+- the reduced outline has not been built.
+
+The block is flat, so there is no hierarchy to time flat.
 
 ## Targets
 
-TARGETS_TABLE
+Timing figures are estimates before the clock tree, on global-route wire
+estimates and the SRAM's typical-only Liberty.
+
+| Target (statement of work) | Measured | Where |
+|---|---|---|
+| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | setup WNS +0.661 ns, TNS 0 at 13.333 ns (placement, global-route wires) | runs/place-02-queue.rst |
+| hold, 50 ps uncertainty, at ff | hold WNS +0.135 ns at ff_n40C_1v95 (ideal clocks) | runs/place-02-queue.rst |
+| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous with `clk` in both SDCs | constraints/ |
+| modes func and scan shift at 25 MHz | two SDCs, early sign-off passes in both | make early |
+| full scan, clock gating throughout | every flop a scan flop, chains not stitched; 217 clock gates | runs/place-02-queue.rst |
+| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | set by at_mean_arrival, sign-off sdc check passes | make early |
+| outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um (1.300), 41.2% at placement | runs/place-02-queue.rst |
+| west, north, south pin rules, no east pins | check_floorplan.py passes | make ci-place |
+| signal routing met1 to met4, met5 for supply | set in the flow, not yet routed | flow/settings.tcl |
+| static IR drop 3% per rail, 6 mW per SRAM | not measured yet | |
+| eight bin updates per cycle | bench_bin_updates_per_cycle BIN_UPDATES | sign-off bench, test=workload |
+| one channel's fit at most 1,200 cycles at one bin per cycle | fit_cycles FIT_CYCLES | sign-off bench, test=workload |
+| all 32 channels refitted in each 1 ms epoch (75,000 cycles) | refit_cycles REFIT_CYCLES | sign-off bench, test=workload |
+| about 38,000 cells | 36,933 synthesized, 39,360 placed | runs/synth-01-fit-bins.rst |
+| reduced outline at 48%, same pins | not built yet | |
+| sign-off | SIGNOFF OPEN or PARTIAL for the checks run so far; not signed off | signoff/pending |
 
 ## Using the repository
 
