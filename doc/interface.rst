@@ -185,7 +185,10 @@ clears and the acceptance of its last record, it is an overrun:
 toggle waits until the refit has finished. The refit finishes 7 edges after
 its last channel is done, so that the last clears are written, and
 ``STATUS.REFIT_BUSY`` falls then. The delayed toggle comes at the next
-edge, and the epoch counter restarts there.
+edge, and the epoch counter restarts there. When channel 31 gives a
+record that is transferred at edge e, ``STATUS.REFIT_BUSY`` falls at edge
+e + 8, and a delayed toggle comes at edge e + 9, so samples taken at edge
+e + 9 and later go to the new half.
 
 ``EPOCH_CYCLES`` is compared with the counter in every cycle. A boundary
 comes at the first edge at which the counter, counting from 0 at the start

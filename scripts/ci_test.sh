@@ -23,7 +23,7 @@ step() {
 
 # start sign-off's bench and mutants beside the flow
 echo "== signoff bench (background)"
-signoff run signoff/mpc.toml --only lock,design,bench,mutants --out build/signoff/ci > build/ci/signoff.log 2>&1 &
+signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci > build/ci/signoff.log 2>&1 &
 signoff_pid=$!
 
 step model_tests python3 -m pytest -q model
