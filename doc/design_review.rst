@@ -108,8 +108,10 @@ named by their plusargs (``test=NAME``) in design.json.
        is thinnest.
      - minor
      - No change. The requirements accept 1 to 3, and the budget holds at
-       all three.
-     - ``test=workload`` ``fit_cycles`` at the chosen value
+       all three. The first synthesis chose 1 (34,153 cells, against
+       45,408 at 2 and 53,899 at 3), where the margin is widest.
+     - ``test=workload`` ``fit_cycles`` at the chosen value (1,044 against
+       1,200)
    * - R12
      - Sixteen stored delays of 1 would give 1,008 products, 524 cycles at
        three bins per cycle.

@@ -69,3 +69,15 @@ synthesis record), which also removes two of the three read multiplexers.
 The placement picture, which placement 2 left much the same, shows the fit engine's h array
 spread down the central channel to the second bank row, which is meant for
 the transport registers and the load chains, and the east strip unused.
+
+Checks on bad input
+-------------------
+
+The flow's own checks were each run once on a damaged input and failed as
+they should: ``make ci-place`` on an SDC naming ``smp_date*`` (``port
+'smp_date*' not found``), on a database with a bank macro moved onto its
+neighbour (status PLACED and an overlap with ``u_bank[0]``), and on a stub
+netlist without ``global_connect`` (unconnected supply pins);
+scripts/check_floorplan.py on a copy of the DEF with ``res_data[40]`` moved
+to the east edge (``FAIL east edge: 1 pins`` and ``FAIL west edge
+order``).

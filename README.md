@@ -43,7 +43,8 @@ Closed:
 
 Open (each in signoff/pending where sign-off judges it):
 
-- BENCH_OPEN
+- sign-off's mutant check catches 24 of 30 mutants, short of the 26
+  needed; the bench passes all 12 runs and coverage passes;
 - scan chains are swapped in but not stitched, so the shift-mode scan
   simulation has not run;
 - clock trees, routing, antennas, power, IR drop, DRC and LVS have not run;
@@ -70,9 +71,9 @@ estimates and the SRAM's typical-only Liberty.
 | west, north, south pin rules, no east pins | check_floorplan.py passes | make ci-place |
 | signal routing met1 to met4, met5 for supply | set in the flow, not yet routed | flow/settings.tcl |
 | static IR drop 3% per rail, 6 mW per SRAM | not measured yet | |
-| eight bin updates per cycle | bench_bin_updates_per_cycle BIN_UPDATES | sign-off bench, test=workload |
-| one channel's fit at most 1,200 cycles at one bin per cycle | fit_cycles FIT_CYCLES | sign-off bench, test=workload |
-| all 32 channels refitted in each 1 ms epoch (75,000 cycles) | refit_cycles REFIT_CYCLES | sign-off bench, test=workload |
+| eight bin updates per cycle | 8.00 (bench_bin_updates_per_cycle) | sign-off bench, test=workload |
+| one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (fit_cycles), `FIT_BINS` = 1 | sign-off bench, test=workload |
+| all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | sign-off bench, test=workload |
 | about 38,000 cells | 36,933 synthesized, 39,360 placed | runs/synth-01-fit-bins.rst |
 | reduced outline at 48%, same pins | not built yet | |
 | sign-off | SIGNOFF OPEN or PARTIAL for the checks run so far; not signed off | signoff/pending |
