@@ -89,6 +89,8 @@ module mpc_tb;
   logic        s_axi_rvalid;
   logic        s_axi_rready = 1'b0;
   logic        irq;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
   logic [7:0]  scan_out;
 
   mpc dut (
@@ -96,8 +98,8 @@ module mpc_tb;
     .aclk          (aclk),
     .rst_n         (rst_n),
     .aresetn       (aresetn),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .smp_valid     (smp_valid),
@@ -1942,10 +1944,206 @@ module mpc_tb;
     run_case("fit_clip");
   endtask
 
+  // inputs of the solve for every delay, as the fit arithmetic gives them
+  function automatic void solve_inputs(input int channel, input int shape, output longint x0, output longint x1 [17]);
+    longint h [64];
+    longint r [64];
+    longint c0;
+    longint c1;
+    longint h_sum;
+    longint r_max;
+    int     shift;
+    for (int n = 0; n < 64; n++) begin
+      h[n] = hist[accum_half][channel][n];
+    end
+    for (int i = 0; i < 32; i++) begin
+      r[2*i]   = longint'($signed(shape_shadow[shape*128 + i][15:0]));
+      r[2*i+1] = longint'($signed(shape_shadow[shape*128 + i][31:16]));
+    end
+    c0 = 0;
+    h_sum = 0;
+    r_max = 0;
+    for (int n = 0; n < 64; n++) begin
+      c0 += h[n] * r[n];
+      h_sum += (h[n] < 0) ? -h[n] : h[n];
+      if (((r[n] < 0) ? -r[n] : r[n]) > r_max) begin
+        r_max = (r[n] < 0) ? -r[n] : r[n];
+      end
+    end
+    shift = bit_length(h_sum) + bit_length(r_max) - 23;
+    if (shift < 0) begin
+      shift = 0;
+    end
+    x0 = signed24(c0 >>> shift);
+    x1[0] = 0;
+    for (int d = 1; d <= 16; d++) begin
+      c1 = 0;
+      for (int n = d; n < 64; n++) begin
+        c1 += h[n] * r[n-d];
+      end
+      x1[d] = signed24(c1 >>> shift);
+    end
+  endfunction
+
+  // Find an entry e with e * x = target modulo 2^23, as a 24-bit value with e * x of the given sign.
+  function automatic bit solve_entry(input longint x, input longint target, input bit positive, output longint entry);
+    longint odd;
+    longint inverse;
+    longint span;
+    int     zeros;
+    entry = 0;
+    if (x % (64'sd1 <<< 23) == 0) begin
+      return 1'b0;
+    end
+    zeros = 0;
+    odd = x;
+    while (odd % 2 == 0) begin
+      odd = odd >>> 1;
+      zeros++;
+    end
+    if (target % (64'sd1 <<< zeros) != 0) begin
+      return 1'b0;
+    end
+    // Newton steps double the bits of the inverse, so five reach 64
+    inverse = odd;
+    repeat (5) begin
+      inverse = inverse * (64'sd2 - odd * inverse);
+    end
+    span = 64'sd1 <<< (23 - zeros);
+    entry = ((target >>> zeros) * inverse) & (span - 1);
+    if ((entry * x > 0) != positive) begin
+      entry -= span;
+    end
+    return 1'b1;
+  endfunction
+
+  // The sum of a solve is off by +2 or -2 when its held addend has bit 1 clear, by the sign of bit 1
+  // of the other product. Pick an edge target that such an error would carry across the rounding point.
+  function automatic bit pick_edge(input longint known, input bit known_held, output longint target);
+    longint held;
+    longint other;
+    int     count;
+    count = 0;
+    target = 64'sd4194303;
+    for (longint candidate = 64'sd4194302; candidate <= 64'sd4194305; candidate++) begin
+      held = known_held ? known : candidate - known;
+      other = known_held ? candidate - known : known;
+      if ((held & 2) == 0 && ((other & 2) != 0) == (candidate >= 64'sd4194304)) begin
+        count++;
+        if ($urandom_range(count - 1) == 0) begin
+          target = candidate;
+        end
+      end
+    end
+    return count > 0;
+  endfunction
+
+  // Inverse entries that put the winner's a_full and b_full on the rounding edges. Every other delay
+  // gets zero entries, so its energy is 0 and the crafted delay wins.
+  task automatic craft_inverse(input int channel, input int shape, output int crafted);
+    longint x0;
+    longint x1 [17];
+    longint p;
+    longint q;
+    longint t;
+    longint a_target;
+    longint b_target;
+    int     delay;
+    int     style;
+    bit     found;
+    bit     usable;
+    logic [31:0] words [48];
+    solve_inputs(channel, shape, x0, x1);
+    delay = $urandom_range(16, 1);
+    style = $urandom_range(3);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+      q = random_signed(12);
+      case (style)
+        0: begin
+          usable = pick_edge(q * x1[delay], 1'b0, a_target);
+          b_target = 64'($urandom_range(15, 1));
+        end
+        1: begin
+          usable = 1'b1;
+          a_target = 64'sd4194304 + $urandom_range(3);
+          b_target = 64'sd4194303 - $urandom_range(1);
+        end
+        2: begin
+          usable = 1'b1;
+          a_target = 64'sd4194303 - $urandom_range(1);
+          b_target = 64'sd4194304 + $urandom_range(3);
+        end
+        default: begin
+          usable = pick_edge(q * x0, 1'b1, b_target);
+          a_target = 64'($urandom_range(15, 1));
+        end
+      endcase
+      usable &= solve_entry(x0, a_target - q * x1[delay], 1'b1, p);
+      usable &= solve_entry(x1[delay], b_target - q * x0, 1'b1, t);
+      found = usable;
+    end
+    if (!found) begin
+      p = random_signed(20);
+      q = random_signed(12);
+      t = random_signed(20);
+    end
+    crafted = found;
+    for (int d = 1; d <= 16; d++) begin
+      words[3*(d-1)]     = inverse_word((d == delay) ? p : 0);
+      words[3*(d-1) + 1] = inverse_word((d == delay) ? q : 0);
+      words[3*(d-1) + 2] = inverse_word((d == delay) ? t : 0);
+    end
+    for (int i = 0; i < 48; i++) begin
+      write_ok(ADDR_SHAPE + 12'((shape * 128 + 32 + i) * 4), words[i]);
+    end
+    note($sformatf("channel %0d shape %0d delay %0d: x0 %0d x1 %0d, p %0d q %0d t %0d, a_full %0d b_full %0d%s",
+                   channel, shape, delay, x0, x1[delay], p, q, t, p * x0 + q * x1[delay], q * x0 + t * x1[delay],
+                   found ? "" : " (no edge found)"));
+  endtask
+
+  // Each round fits four channels, one for each shape, with crafted inverse entries.
+  task automatic rounding_edges(input int rounds);
+    logic [31:0] mask;
+    logic [63:0] selects;
+    int          channels [4];
+    int          crafted;
+    int          total;
+    int          k;
+    total = 0;
+    for (int round = 0; round < rounds; round++) begin
+      mask = random_channels(4, 31);
+      selects = {random_selects(4), random_selects(4)};
+      k = 0;
+      for (int c = 0; c < 32; c++) begin
+        if (mask[c]) begin
+          channels[k] = c;
+          selects[2*c +: 2] = 2'(k);
+          k++;
+        end
+      end
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(1500);
+      traffic = TRAFFIC_IDLE;
+      write_ok(ADDR_CHANNEL_ENABLE, mask);
+      write_ok(ADDR_SELECT_LO, selects[31:0]);
+      write_ok(ADDR_SELECT_HI, selects[63:32]);
+      for (int k = 0; k < 4; k++) begin
+        craft_inverse(channels[k], k, crafted);
+        total += crafted;
+      end
+      end_epoch_at(0);
+      wait_toggle(refit_id + 1, 3000);
+      hold_epoch();
+      wait_refit_finished(refit_id, 0);
+    end
+    note($sformatf("%0d of %0d channels fitted with entries on the rounding edges", total, 4 * rounds));
+  endtask
+
   // arbitrary slot sequences, reserved codes, same-bin distances and gaps
   task automatic test_slots();
     logic [31:0] data;
-    cycle_limit = 60000;
+    cycle_limit = 90000;
     start_core();
     traffic = TRAFFIC_RANDOM;
     update_percent = 70;
@@ -1980,6 +2178,9 @@ module mpc_tb;
       fail("irq is 0 with REFIT_DONE and RESERVED set and enabled");
     end
     note($sformatf("%0d updates, %0d reserved lanes", total_updates, model_reserved_count));
+
+    // solves on the rounding edges
+    rounding_edges(2);
   endtask
 
   // rst_n alone
@@ -2008,6 +2209,7 @@ module mpc_tb;
     longint      present_edge;
     longint      b_edge;
     longint      a_edge;
+    int          records_before;
     cycle_limit = 40000;
     start_core();
     traffic = TRAFFIC_RANDOM;
@@ -2123,6 +2325,37 @@ module mpc_tb;
     wait_toggle(refit_id + 1, 3000);
     hold_epoch();
     wait_records(refit_id, 0);
+
+    // hold the first record of the next refit
+    wait_refit_finished(refit_id, 0);
+    ready_mode = READY_LOW;
+    end_epoch_at(0);
+    wait_toggle(refit_id + 1, 3000);
+    hold_epoch();
+    wait_res_valid(next_record_wait(), present_edge);
+    wait_cycles(10);
+
+    // transfer it at the edge at which the core reset acts
+    ready_manual = 1'b1;
+    res_ready = 1'b0;
+    rst_n = 1'b0;
+    assert_edge = second_aclk_edge(edge_no);
+    records_before = refit_records_seen;
+    wait_until_edge(assert_edge - 1);
+    res_ready = 1'b1;
+    @(negedge clk);
+    res_ready = 1'b0;
+    ready_manual = 1'b0;
+    if (refit_records_seen != records_before + 1) begin
+      fail($sformatf("bench: no record transferred at the edge %0d at which the core reset acts", assert_edge));
+    end
+    note($sformatf("record transferred at edge %0d, as the core reset acts", assert_edge));
+    wait_cycles(7);
+    rst_n = 1'b1;
+    release_edge = second_aclk_edge(edge_no);
+    wait_until_edge(release_edge + 4);
+    check_read(ADDR_RECORD_COUNT, 32'h0, "RECORD_COUNT after a record transferred as the core reset acts");
+    check_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a record transferred as the core reset acts");
   endtask
 
   // aresetn alone, in each cycle of a transfer
@@ -2222,8 +2455,60 @@ module mpc_tb;
     end
   endtask
 
+  // Test mode bypasses the reset synchronizers, so each reset pin acts before the next aclk edge.
+  // The SRAMs are deselected in test mode, so the sample bus stays idle and no transfer is made.
+  task automatic test_mode_resets();
+    if (res_valid !== 1'b1 || irq !== 1'b1) begin
+      fail("bench: no held record or irq before test mode");
+    end
+    traffic = TRAFFIC_IDLE;
+    @(posedge aclk);
+    #1;
+    checks_armed = 1'b0;
+    test_mode = 1'b1;
+    #1;
+    aresetn = 1'b0;
+    #1;
+    if (irq !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+      fail($sformatf("test mode, aresetn low: irq %b bvalid %b rvalid %b, expected 0 before the next aclk edge",
+                     irq, s_axi_bvalid, s_axi_rvalid));
+    end
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+      fail("test mode, aresetn low: AXI ready output is 1 before the next aclk edge");
+    end
+    #1;
+    aresetn = 1'b1;
+    note("aresetn acts at once in test mode");
+
+    // core reset pin, with the AXI slave released
+    repeat (5) @(posedge aclk);
+    #1;
+    if (res_valid !== 1'b1) begin
+      fail("test mode: held record withdrawn with rst_n high");
+    end
+    rst_n = 1'b0;
+    #1;
+    if (res_valid !== 1'b0) begin
+      fail("test mode, rst_n low: res_valid is 1 before the next aclk edge");
+    end
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+      fail("test mode, rst_n low: AXI ready output is 1 before the next aclk edge");
+    end
+    note("rst_n acts at once in test mode");
+
+    // back to functional mode with both resets held, then apply them again
+    aresetn = 1'b0;
+    repeat (3) @(posedge aclk);
+    #1;
+    test_mode = 1'b0;
+    repeat (3) @(posedge aclk);
+    start_core();
+    check_reset_values("after test mode");
+  endtask
+
   task automatic test_reset_axi();
     logic [31:0] data;
+    longint      offered;
     cycle_limit = 40000;
     start_core();
     traffic = TRAFFIC_RANDOM;
@@ -2271,6 +2556,15 @@ module mpc_tb;
     if (irq !== 1'b1) begin
       fail("irq did not return after aresetn");
     end
+
+    // hold a record of refit 2 for the test mode resets
+    ready_mode = READY_LOW;
+    end_epoch_at(0);
+    wait_toggle(2, 3000);
+    hold_epoch();
+    wait_res_valid(next_record_wait(), offered);
+    wait_cycles(10);
+    test_mode_resets();
   endtask
 
   // both resets together from a random state
@@ -2396,7 +2690,15 @@ module mpc_tb;
     end
 
     // second stall inside the refit, then random ready
+    // Stall longer than a fit. The next channel starts only after the transfer, and its fit needs 64 loads.
+    wait_until_edge(offered + 1500);
     accept_one(3000);
+    start = previous_record_edge;
+    wait_res_valid(next_record_wait(), offered);
+    if (offered - start < 64) begin
+      fail($sformatf("record offered at edge %0d, only %0d cycles after the transfer of the stalled record",
+                     offered, offered - start));
+    end
     accept_one(next_record_wait());
     wait_cycles(600);
     check_read(ADDR_STATUS, status_expected(1'b1, 1'b1), "STATUS in the second stall");
@@ -2554,6 +2856,98 @@ module mpc_tb;
     end
   endtask
 
+  // A write waits only once both its address and its data are presented, so W alone does not hold back a read.
+  task automatic write_data_before_address(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          address_done;
+    bit          data_done;
+    bit          got_write;
+    bit          read_done;
+    longint      start;
+    int          waited;
+
+    read_value(address, old_value);
+    @(posedge aclk);
+    #1;
+    expect_b = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    got_write = 1'b0;
+    read_done = 1'b0;
+
+    // read while W waits alone
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      @(posedge aclk);
+      data_done |= s_axi_wvalid && s_axi_wready;
+      #1;
+      if (data_done) begin
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    start = edge_no;
+    fork
+      begin
+        axi_read(address, data, response);
+        read_done = 1'b1;
+      end
+      begin
+        while (!read_done) begin
+          @(posedge aclk);
+          data_done |= s_axi_wvalid && s_axi_wready;
+          got_write |= s_axi_bvalid;
+          #1;
+          if (data_done) begin
+            s_axi_wvalid = 1'b0;
+          end
+        end
+      end
+    join
+    if (response != RESP_OKAY || data != old_value) begin
+      fail($sformatf("read of %03h beside write data alone gives %08h response %0d, expected %08h OKAY",
+                     address, data, response, old_value));
+    end
+    if (last_r_edge - start > 40) begin
+      fail($sformatf("read of %03h answered %0d cycles after it was presented beside write data alone",
+                     address, last_r_edge - start));
+    end
+    if (got_write) begin
+      fail("write answered before its address was presented");
+    end
+
+    // then the address
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    waited = 0;
+    while (!got_write && waited < 100) begin
+      @(posedge aclk);
+      address_done |= s_axi_awvalid && s_axi_awready;
+      data_done |= s_axi_wvalid && s_axi_wready;
+      got_write = s_axi_bvalid;
+      response = s_axi_bresp;
+      #1;
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_done) begin
+        s_axi_wvalid = 1'b0;
+      end
+      waited++;
+    end
+    drop_axi();
+    if (!got_write || response != RESP_OKAY) begin
+      fail($sformatf("write to %03h with its address presented late: answered %0d response %0d", address, got_write, response));
+      return;
+    end
+    shadow_write(address, value, 4'hF);
+    check_read(address, value, "write with its address presented after a read");
+  endtask
+
   task automatic check_slverr(input logic [11:0] address);
     logic [31:0] data;
     logic [31:0] alias_before;
@@ -2676,6 +3070,8 @@ module mpc_tb;
     axi_write_read_together(ADDR_CHANNEL_ENABLE, 32'hA5A5_0F0F, "CHANNEL_ENABLE");
     axi_write_read_together(ADDR_SHAPE + 12'h1F0, 32'h1357_9BDF, "shape word");
     axi_write_read_together(ADDR_IRQ_ENABLE, 32'h0000_0000, "IRQ_ENABLE");
+    write_data_before_address(ADDR_SELECT_LO, 32'h5A5A_C3C3);
+    write_data_before_address(ADDR_SHAPE + 12'h2F8, 32'h2468_ACE0);
     write_ok(ADDR_CHANNEL_ENABLE, 32'h0);
 
     // RESERVED status, irq and the counter
@@ -3041,6 +3437,47 @@ module mpc_tb;
     write_ok(ADDR_CHANNEL_ENABLE, shadow_channel_enable & 32'h7FFF_FFFF);
   endtask
 
+  // With channel 31 fitted in the overrun refit, the delayed toggle comes exactly 9 edges after the
+  // transfer of its record. Probes on every edge around that point place the toggle from the data.
+  task automatic toggle_after_last_record();
+    longint last_record;
+    int     refit;
+
+    write_ok(ADDR_CHANNEL_ENABLE, 32'h8880_0001);
+    end_epoch_at(0);
+    refit = refit_id + 1;
+    wait_toggle(refit, 2 * epoch_limit());
+
+    // overrun, probes from before the end of the refit
+    wait_cycles(100);
+    probe_placement = 1'b1;
+    write_ok(ADDR_EPOCH_CYCLES, 32'h1);
+    hold_epoch();
+    stash_active = 1'b1;
+    probe_from = edge_no + 20;
+    probe_to = NEVER;
+    while (refit_id == refit && mandatory_left > 0) begin
+      @(negedge clk);
+    end
+    last_record = previous_record_edge;
+    if (int'(res_data[63:59]) != 31 || edge_no - last_record > 1) begin
+      fail("bench: channel 31 did not give the last record of the overrun refit");
+    end
+    probe_to = last_record + 60;
+    toggle_after = last_record;
+    toggle_by = probe_to;
+    note($sformatf("channel 31 record transferred at edge %0d, toggle expected at edge %0d", last_record, last_record + 9));
+
+    wait_refit_finished(refit + 1, refit_limit(4));
+    if (placed_toggle != last_record + 9) begin
+      fail($sformatf("delayed toggle at edge %0d, expected %0d, 9 edges after the transfer of the record of channel 31",
+                     placed_toggle, last_record + 9));
+    end
+    placed_toggle = NEVER;
+    toggle_after = NEVER;
+    toggle_by = NEVER;
+  endtask
+
   task automatic test_pipeline();
     longint refit_length;
     longint a_edge;
@@ -3084,6 +3521,7 @@ module mpc_tb;
     for (int pass = 1; pass <= 3; pass++) begin
       clear_beside_toggle(pass, refit_length);
     end
+    toggle_after_last_record();
     check_read(ADDR_OVERRUN_COUNT, 32'(model_overrun_count), "OVERRUN_COUNT after the delayed toggles");
   endtask
 

@@ -32,25 +32,32 @@ Closed:
 
 - specification, reference model (33 tests), case files and two Murphi
   models, each model shown to catch every planted fault;
-- RTL of every unit, lint-clean in Verilator and Yosys;
+- RTL of every unit, which Verilator's lint and Yosys read without errors
+  (Verilator's remaining warnings are unused bits and unconnected adder
+  carries);
 - constraints for the `func` and `shift` modes, which pass sign-off's
   early checks (lock, sdc, constrained, exceptions, taps) on the placed
   database;
 - floorplan, pins, power grid and placement, held to the floorplan targets
   by scripts/check_floorplan.py;
+- the self-checking bench: all 12 runs pass under sign-off (19 s of
+  simulation), coverage 99.5% of lines and 98.9% of branches, and 28 of 30
+  mutants caught (18 of 20 in control logic);
 - placed setup timing at ss_100C_1v60 with global-route wire estimates,
   +0.661 ns, against a trial target of -0.67 ns.
 
 Open (each in signoff/pending where sign-off judges it):
 
-- sign-off's mutant check catches 24 of 30 mutants, short of the 26
-  needed; the bench passes all 12 runs and coverage passes;
 - scan chains are swapped in but not stitched, so the shift-mode scan
   simulation has not run;
 - clock trees, routing, antennas, power, IR drop, DRC and LVS have not run;
 - the full sign-off run, gate-level simulation and equivalence have not
   run;
-- the reduced outline has not been built.
+- the reduced outline has not been built;
+- two mutants survive: the record event register of the register file left
+  without reset, and the scheduler's start condition without the held
+  record term. Both look equivalent at the ports, which has not been
+  proved.
 
 The block is flat, so there is no hierarchy to time flat.
 
