@@ -6,10 +6,13 @@ RTL_FILES ?= $(wildcard rtl/*.sv)
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 export BUILD_DIR THREADS RTL_FILES
 
 SRAM_LIB_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF := $(BUILD_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_SDC := constraints/mpc_func.sdc
 MODE_SDCS := constraints/mpc_func.sdc constraints/mpc_shift.sdc
 LOG_DIR := $(BUILD_DIR)/logs
@@ -22,11 +25,21 @@ SYNTH_SECTIONS := Design and run|Cells|Synthesis
 FLOORPLAN_SECTIONS := Design and run|Cells|Outline|Bank columns|Bank rows|Shape memory|Keep-outs|Pins|Power grid|Taps
 PLACE_SECTIONS := Design and run|Cells|Placement
 REPORT_SECTIONS := Design and run|Cells|Placement|Reports
+SCAN_SECTIONS := Design and run|Cells|Placement|Scan
+CTS_SECTIONS := Design and run|Cells|Placement|Reports|Clock tree|Timing repair
+GROUTE_SECTIONS := Design and run|Cells|Placement|Reports|Global route|Antennas
+DROUTE_SECTIONS := Design and run|Cells|Placement|Reports|Detailed route
+FINAL_SECTIONS := Design and run|Cells|Reports|Finish
 SYNTH_FILES := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC)
 PLACE_GLOBAL_FILES := flow/setup.tcl flow/place_global.tcl $(FLOW_SDC)
 PLACE_FILES := flow/setup.tcl flow/place.tcl $(FLOW_SDC)
 REPORT_FILES := flow/setup.tcl flow/report.tcl $(FLOW_SDC)
+SCAN_FILES := flow/setup.tcl flow/scan.tcl $(FLOW_SDC)
+CTS_FILES := flow/setup.tcl flow/cts.tcl flow/stage_report.tcl $(FLOW_SDC)
+GROUTE_FILES := flow/setup.tcl flow/route.tcl flow/stage_report.tcl $(FLOW_SDC)
+DROUTE_FILES := flow/setup.tcl flow/route.tcl flow/stage_report.tcl $(FLOW_SDC)
+FINAL_FILES := flow/setup.tcl flow/finish.tcl flow/stage_report.tcl $(FLOW_SDC)
 
 # Print the settings lines of a stage, without comments
 settings_sections = awk -v want='^($(1))$$' 'previous == "" && /^\# / {keep = (substr($$0, 3) ~ want)} keep && !/^\#/ {print} {previous = $$0}' flow/settings.tcl
@@ -49,12 +62,17 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place ci-place check-floorplan FORCE
+.PHONY: synth floorplan place scan cts groute droute final ci-place check-floorplan check-scan FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/place_summary.txt
+scan: $(BUILD_DIR)/scan.odb
+cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.odb
+droute: $(BUILD_DIR)/droute.odb
+final: $(BUILD_DIR)/final.gds
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_SECTIONS),$(SYNTH_FILES))
@@ -66,6 +84,16 @@ $(STAMP_DIR)/place.md5: FORCE
 	$(call write_stamp,$(PLACE_SECTIONS),$(PLACE_FILES))
 $(STAMP_DIR)/report.md5: FORCE
 	$(call write_stamp,$(REPORT_SECTIONS),$(REPORT_FILES))
+$(STAMP_DIR)/scan.md5: FORCE
+	$(call write_stamp,$(SCAN_SECTIONS),$(SCAN_FILES))
+$(STAMP_DIR)/cts.md5: FORCE
+	$(call write_stamp,$(CTS_SECTIONS),$(CTS_FILES))
+$(STAMP_DIR)/groute.md5: FORCE
+	$(call write_stamp,$(GROUTE_SECTIONS),$(GROUTE_FILES))
+$(STAMP_DIR)/droute.md5: FORCE
+	$(call write_stamp,$(DROUTE_SECTIONS),$(DROUTE_FILES))
+$(STAMP_DIR)/final.md5: FORCE
+	$(call write_stamp,$(FINAL_SECTIONS),$(FINAL_FILES))
 
 # SRAM view without the 0.04 ns pin limits
 $(SRAM_LIB): flow/sram_lib.tcl
@@ -87,6 +115,36 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place_global.odb $(STAMP_DIR)/place.md5
 $(BUILD_DIR)/reports/place_summary.txt: $(BUILD_DIR)/place.odb $(STAMP_DIR)/report.md5
 	$(call run_logged,report,$(OPENROAD_RUN) flow/report.tcl)
 	@cat $@
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(STAMP_DIR)/scan.md5
+	$(call run_logged,scan,$(OPENROAD_RUN) flow/scan.tcl)
+	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/scan.def
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(STAMP_DIR)/cts.md5
+	$(call run_logged,cts,$(OPENROAD_RUN) flow/cts.tcl)
+	@cat $(BUILD_DIR)/reports/cts_summary.txt
+
+# SRAM LEF with antenna gate areas on its inputs
+$(SRAM_LEF): flow/sram_lef.tcl
+	tclsh flow/sram_lef.tcl $(SRAM_LEF_KIT) $@
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb $(SRAM_LEF) $(STAMP_DIR)/groute.md5
+	$(call run_logged,groute,env ROUTE_STAGE=groute $(OPENROAD_RUN) flow/route.tcl)
+	@cat $(BUILD_DIR)/reports/groute_summary.txt
+
+$(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
+	$(call run_logged,droute,env ROUTE_STAGE=droute $(OPENROAD_RUN) flow/route.tcl)
+	@cat $(BUILD_DIR)/reports/droute_summary.txt
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/final.md5
+	$(call run_logged,finish,$(OPENROAD_RUN) flow/finish.tcl)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(SRAM_LEF) flow/gds.py
+	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(SRAM_LEF) $@)
+
+# Stitched chains against the floorplan and scan rules
+check-scan: $(BUILD_DIR)/scan.odb
+	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/scan.def
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place.odb

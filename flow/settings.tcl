@@ -119,6 +119,54 @@ set conb_padding 1
 set min_routing_layer met1
 set max_routing_layer met4
 
+# Scan
+# Chain 7 holds the aclk domain, chains 0 to 6 the clk domain, west to east as
+# their pins are. Chains are stitched along bands of this height, about the
+# best for some 500 flops in a half stripe of 170 by 3000 um.
+set scan_chains {clk {0 1 2 3 4 5 6} aclk {7}}
+set scan_band_height 50.0
+set scan_port_buffer sky130_fd_sc_hd__buf_4
+set sync_first_stages {u_core_reset.stage1* u_axi_reset.stage1*}
+
+# Clock tree
+# Both trees start at their pins on the south edge. The SRAM clock pins are
+# left out of the build and joined to the leaf that clocks their own bank's
+# registers. aclk has about 150 registers against 7,400 on clk, most of them
+# behind clock gates, so its tree is some 3.6 ns shorter at the slow corner.
+# Clock buffers at its root, 0.21 ns each, delay it until its mean insertion
+# is within the target of clk's. Buffers of the tree's own kind keep the two
+# in step at the fast corner.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set sram_clock_pins {clk0 clk1}
+set aclk_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set aclk_delay_steps 24
+set aclk_balance_target 0.15
+set aclk_balance_limit 0.30
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Global route
+# Clock nets stay off met1 and met2, where the cells' pins crowd them.
+set min_clock_layer met3
+set congestion_iterations 50
+
+# Antennas
+# Repair aims 30% under the limit, since detailed routing lengthens wires.
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# Detailed route
+set droute_iterations 64
+
+# Finish
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
 # Reports
 set report_corner ss_100C_1v60
 set hold_corner ff_n40C_1v95

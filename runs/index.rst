@@ -44,3 +44,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 5
      - not run
      - 0.389
+   * - :doc:`cts-01-first-tree`
+     - 0e76e58
+     - global route (antenna repair stopped)
+     - -0.406
+     - -1.22
+     - -0.391
+     - 0
+     - not run
+     - not measured

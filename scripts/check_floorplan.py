@@ -2,6 +2,7 @@
 """Floorplan and scan checks on a placed DEF."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -15,6 +16,7 @@ SOUTH_PORTS = re.compile(r"^(clk|aclk|rst_n|aresetn|scan_en|test_mode|scan_in\[\
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df\w+|edf\w+)$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdf\w+|sedf\w+)$")
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*$")
 
 
 def read_settings(path):
@@ -130,7 +132,42 @@ def expected_west_order():
     return order
 
 
-def trace_chains(design, checker):
+def is_buffer(master):
+    return BUFFER.match(master) is not None
+
+
+def clock_source(design, instance, driver_net):
+    """Port that clocks an instance, through buffers and clock gates."""
+    net = driver_net.get((instance, "CLK"))
+    for _ in range(100):
+        connections = design["nets"].get(net, [])
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [(inst, pin) for inst, pin in connections if pin in ("X", "GCLK")]
+        if not drivers:
+            return None
+        inst, pin = drivers[0]
+        net = driver_net.get((inst, "CLK" if pin == "GCLK" else "A"))
+    return None
+
+
+def enable_source(design, net, driver_net):
+    """Port that drives a net, through buffers."""
+    for _ in range(100):
+        connections = design["nets"].get(net, [])
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [inst for inst, pin in connections
+                   if pin == "X" and is_buffer(design["components"].get(inst, ("",))[0])]
+        if not drivers:
+            return None
+        net = driver_net.get((drivers[0], "A"))
+    return None
+
+
+def trace_chains(design, checker, settings):
     """Follow each scan chain from scan_in[k] to scan_out[k] through SCD and Q."""
     loads = {}
     driver_net = {}
@@ -145,30 +182,49 @@ def trace_chains(design, checker):
     if not stitched:
         print("check_floorplan: note: scan chains not stitched yet, chain checks skipped")
         return
+    chain_clocks = {int(chain): clock for clock, chains in
+                    re.findall(r"(\w+) \{([\d ]+)\}", settings["scan_chains"]) for chain in chains.split()}
+    first_stages = settings["sync_first_stages"].strip("{}").split()
     seen = set()
-    for chain in range(8):
+    lengths = {}
+    for chain in sorted(chain_clocks):
         net = input_nets.get(f"scan_in[{chain}]")
-        length = 0
+        flops = []
         ended = False
-        while net and length <= len(scan_flops):
-            connections = loads.get(net, [])
-            if ("PIN", f"scan_out[{chain}]") in connections:
+        while net and len(flops) <= len(scan_flops):
+            # Gather the loads behind buffers, where hold repair may have split the net
+            reached = []
+            pending = [net]
+            while pending:
+                current = pending.pop()
+                for instance, pin in loads.get(current, []):
+                    reached.append((instance, pin))
+                    if pin == "A" and is_buffer(design["components"].get(instance, ("",))[0]):
+                        pending.append(driver_net.get((instance, "X")))
+            if ("PIN", f"scan_out[{chain}]") in reached:
                 ended = True
                 break
-            step = [(i, p) for i, p in connections if p == "SCD" and i in scan_flops]
-            step = step or [(i, p) for i, p in connections
-                            if p == "A" and "buf" in design["components"].get(i, ("",))[0]]
-            if not step:
+            step = [instance for instance, pin in reached if pin == "SCD" and instance in scan_flops]
+            if len(step) != 1:
                 break
-            instance, pin = step[0]
-            if pin == "SCD":
-                seen.add(instance)
-                length += 1
-                net = driver_net.get((instance, "Q")) or driver_net.get((instance, "Q_N"))
-            else:
-                net = driver_net.get((instance, "X"))
-        checker.check(f"chain {chain}", ended and length > 0, f"{length} flops, scan_in[{chain}] to scan_out[{chain}]")
+            seen.add(step[0])
+            flops.append(step[0])
+            net = driver_net.get((step[0], "Q")) or driver_net.get((step[0], "Q_N"))
+        checker.check(f"chain {chain}", ended and flops, f"{len(flops)} flops, scan_in[{chain}] to scan_out[{chain}]")
+        clocks = {clock_source(design, flop, driver_net) for flop in flops}
+        checker.check(f"chain {chain} domain", clocks == {chain_clocks[chain]},
+                      f"clocked by {', '.join(sorted(str(c) for c in clocks))}, wanted {chain_clocks[chain]}")
+        last = flops[-1] if flops else ""
+        checker.check(f"chain {chain} end", not any(fnmatch.fnmatchcase(last, p) for p in first_stages),
+                      f"ends on {last}")
+        lengths.setdefault(chain_clocks[chain], []).append(len(flops))
+    for clock, counts in sorted(lengths.items()):
+        checker.check(f"chain balance {clock}", max(counts) - min(counts) <= 1,
+                      f"lengths {min(counts)} to {max(counts)} on {len(counts)} chains")
     checker.check("chain cover", seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+    enables = {enable_source(design, driver_net.get((flop, "SCE")), driver_net) for flop in scan_flops}
+    checker.check("scan enable", enables == {"scan_en"},
+                  f"scan enables driven from {', '.join(sorted(str(e) for e in enables))}")
 
 
 def main():
@@ -307,7 +363,7 @@ def main():
     scan = [name for name, (master, *_) in design["components"].items() if SCAN_FLOP.match(master)]
     checker.check("scan flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain"
                   + (f", first {plain[0]}" if plain else ""))
-    trace_chains(design, checker)
+    trace_chains(design, checker, settings)
 
     if checker.failures:
         print(f"check_floorplan: FAIL, {checker.failures} checks failed")

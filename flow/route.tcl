@@ -1,0 +1,59 @@
+# Global and detailed routing
+
+source flow/setup.tcl
+source flow/stage_report.tcl
+set stage $::env(ROUTE_STAGE)
+set ::clock_tree_built 1
+
+# Global route
+if {$stage eq "groute"} {
+  load_stage $build_dir/cts.odb constraints/mpc_func.sdc
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+  # Give the SRAM inputs the gate areas of the run-time LEF
+  set sram_lef [open $build_dir/lef/$sram_master.lef r]
+  set gate_areas [regexp -all -inline {PIN (\S+)\s+DIRECTION INPUT ;\s+ANTENNAGATEAREA ([\d.]+) ;} [read $sram_lef]]
+  close $sram_lef
+  set sram [[ord::get_db] findMaster $sram_master]
+  foreach {match pin area} $gate_areas {
+    set mterm [$sram findMTerm $pin]
+    if {![$mterm hasDefaultAntennaModel]} {
+      [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+    }
+  }
+  puts "route: [expr {[llength $gate_areas] / 3}] SRAM inputs given a gate area"
+
+  # Route with the congestion map's layer adjustments
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+  global_route -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $build_dir/reports/groute_congestion.rpt
+
+  # Repair antennas, with a margin for the wires that detailed routing adds
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  check_placement -verbose
+  global_connect
+  tee -file $build_dir/reports/groute_antennas.rpt -quiet {check_antennas -verbose}
+
+  estimate_parasitics -global_routing
+  report_stage groute
+  write_db $build_dir/groute.odb
+  exit
+}
+
+# Detailed route on met1 to met4
+load_stage $build_dir/groute.odb constraints/mpc_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+tee -file $build_dir/reports/droute_antennas.rpt -quiet {check_antennas -verbose}
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/droute.odb
+write_def $build_dir/droute.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage droute

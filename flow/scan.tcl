@@ -1,0 +1,207 @@
+# Scan chains
+
+source flow/setup.tcl
+load_stage $build_dir/place.odb constraints/mpc_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# Name the port that clocks a pin, through buffers and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan: [$iterm getName] is clocked through $master"
+    }
+  }
+  error "scan: [$iterm getName] has no clock port"
+}
+
+# Centre of an instance in microns
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Order points {inst x y} in bands of scan_band_height, up or down
+proc serpentine {points direction} {
+  set bands [dict create]
+  foreach point $points {
+    dict lappend bands [expr {int([lindex $point 2] / $::scan_band_height)}] $point
+  }
+  set order [lsort -integer [dict keys $bands]]
+  if {$direction eq "down"} {
+    set order [lreverse $order]
+  }
+  set path {}
+  set eastward 1
+  foreach band $order {
+    set members [lsort -real -index 1 [dict get $bands $band]]
+    lappend path {*}[expr {$eastward ? $members : [lreverse $members]}]
+    set eastward [expr {!$eastward}]
+  }
+  return $path
+}
+
+# Sort the scan flops into clock domains
+set domains [dict create]
+set first_stages {}
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL"} continue
+  set port [clock_port [$inst findITerm CLK]]
+  dict lappend domains $port [list $inst {*}[centre $inst]]
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [$inst getName]]} {
+      lappend first_stages $inst
+    }
+  }
+}
+dict for {port flops} $domains {
+  puts "scan: [llength $flops] flops on $port"
+}
+if {[lsort [dict keys $domains]] ne [lsort [dict keys $scan_chains]]} {
+  error "scan: clock domains [dict keys $domains], expected [dict keys $scan_chains]"
+}
+
+# Cut each domain into stripes by x and walk each stripe up its west half and down its east half
+set chain_flops [dict create]
+dict for {port chains} $scan_chains {
+  set flops [lsort -real -index 1 [dict get $domains $port]]
+  set count [llength $chains]
+  set total [llength $flops]
+  for {set i 0} {$i < $count} {incr i} {
+    set stripe [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set path [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] up] \
+                     [serpentine [lrange $stripe $half end] down]]
+    dict set chain_flops [lindex $chains $i] [lmap point $path {lindex $point 0}]
+  }
+}
+
+# Put each synchronizer's second stage right after its first
+# The first stage then drives nothing but the second stage, in both modes.
+foreach first $first_stages {
+  set second ""
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq ""} {
+    error "scan: no second stage after [$first getName]"
+  }
+  dict for {chain flops} $chain_flops {
+    set flops [lsearch -all -inline -not -exact $flops $second]
+    set position [lsearch -exact $flops $first]
+    if {$position >= 0} {
+      set flops [linsert $flops [expr {$position + 1}] $second]
+    }
+    dict set chain_flops $chain $flops
+  }
+  puts "scan: [$second getName] follows [$first getName]"
+}
+
+# Find the net that a port buffer drives
+proc buffered_net {port_name} {
+  foreach iterm [[[$::block findBTerm $port_name] getNet] getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  error "scan: $port_name has no port buffer"
+}
+
+# Give an output pin a net of its own if it has none
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "scan_[[$iterm getInst] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch each chain from scan_in to scan_out
+dict for {chain flops} [lsort -stride 2 -integer -index 0 $chain_flops] {
+  set last [lindex $flops end]
+  if {[lsearch -exact $first_stages $last] >= 0} {
+    error "scan: chain $chain ends on [$last getName]"
+  }
+
+  # Buffer scan_in at its pin
+  set input_name "scan_in\[$chain\]"
+  set input_bterm [$block findBTerm $input_name]
+  set pin_box [[lindex [$input_bterm getBPins] 0] getBBox]
+  set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+  set pin_y [expr {[ord::dbu_to_microns [$pin_box yMax]] + 2.0}]
+  [[lindex $flops 0] findITerm SCD] connect [$input_bterm getNet]
+  insert_buffer -buffer_cell $scan_port_buffer -net [get_nets $input_name] \
+    -location [list $pin_x $pin_y] -buffer_name scan_input_buffer_$chain
+
+  # Link the flops through Q and SCD
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    set net [output_net [[lindex $flops [expr {$i - 1}]] findITerm Q]]
+    [[lindex $flops $i] findITerm SCD] connect $net
+  }
+
+  # Move the scan_out buffer from its tie cell to the last flop
+  set output_buffer ""
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    set output_buffer [$iterm getInst]
+  }
+  set buffer_input [$output_buffer findITerm A]
+  set tie_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect [output_net [$last findITerm Q]]
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan: chain $chain [llength $flops] flops, [[lindex $flops 0] getName] to [$last getName]"
+}
+
+# Join every scan enable to scan_en
+set enable_net [buffered_net scan_en]
+set enables 0
+dict for {chain flops} $chain_flops {
+  foreach inst $flops {
+    [$inst findITerm SCE] connect $enable_net
+    incr enables
+  }
+}
+puts "scan: $enables scan enables on [$enable_net getName]"
+
+# Buffer the chain ends and the enable tree
+# The enable is freed so that its net is repaired, as at placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build_dir/scan.odb
+write_def $build_dir/scan.def
