@@ -48,9 +48,12 @@ Closed:
 
 Open (each in signoff/pending where sign-off judges it):
 
-- scan chains are swapped in but not stitched, so the shift-mode scan
-  simulation has not run;
-- clock trees, routing, antennas, power, IR drop, DRC and LVS have not run;
+- scan chains are stitched (eight chains, one domain each), but the
+  shift-mode scan simulation has not run;
+- the first clock tree leaves 3.7 ns of `clk` skew, with setup -0.406 ns
+  and hold -0.391 ns after repair, so it is not routed further
+  ([runs/cts-01-first-tree.rst](runs/cts-01-first-tree.rst));
+- detailed routing, antennas, power, IR drop, DRC and LVS have not run;
 - the full sign-off run, gate-level simulation and equivalence have not
   run;
 - the reduced outline has not been built;
@@ -72,7 +75,7 @@ estimates and the SRAM's typical-only Liberty.
 | hold, 50 ps uncertainty, at ff | hold WNS +0.135 ns at ff_n40C_1v95 (ideal clocks) | runs/place-02-queue.rst |
 | AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous with `clk` in both SDCs | constraints/ |
 | modes func and scan shift at 25 MHz | two SDCs, early sign-off passes in both | make early |
-| full scan, clock gating throughout | every flop a scan flop, chains not stitched; 217 clock gates | runs/place-02-queue.rst |
+| full scan, clock gating throughout | every flop a scan flop in eight stitched chains; 217 clock gates | runs/cts-01-first-tree.rst |
 | sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | set by at_mean_arrival, sign-off sdc check passes | make early |
 | outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um (1.300), 41.2% at placement | runs/place-02-queue.rst |
 | west, north, south pin rules, no east pins | check_floorplan.py passes | make ci-place |
