@@ -95,3 +95,15 @@ min = 8.0
 [[goal]]
 figure = "bench_refit_cycles"
 max = 75000
+
+[[goal]]
+figure = "bench_fit_cycles"
+max = 1200
+
+# outline at RTL freeze
+# 42% of the core holds 3.111 mm2 of cells, taps and macros with height 1.3
+# times width, a die of 7.523 mm2; the band is 1% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 7448000
+max = 7598000
