@@ -75,14 +75,7 @@ set_output_delay {*}$aclk_arrival -max 13.3 $axi_outputs
 set_output_delay {*}$aclk_arrival -min 0.0 $axi_outputs
 
 # Resets
-# In test mode rst_n and aresetn bypass the synchronizers and reach the flops'
-# reset pins and, through the AXI handshake logic, the s_axi ready outputs.
-# Each is given a clock only so that its endpoints count as constrained.
-set_input_delay {*}$clk_arrival 0.0 [get_ports rst_n]
-set_input_delay {*}$aclk_arrival 0.0 [get_ports aresetn]
-# Asynchronous inputs: bound the delay, not timed to a clock edge. The bound is
-# half the shift period, because the 13.3 ns output budget of the s_axi ports
-# also comes out of it.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n aresetn}]
-# Asynchronous inputs have no hold relation to the clocks.
-set_false_path -hold -from [get_ports {rst_n aresetn}]
+# The scan shift procedure holds rst_n and aresetn high for the whole shift,
+# as the scan shift simulation does. In test mode both bypass their
+# synchronizers and gate the AXI readies, so held high they time nothing here.
+set_case_analysis 1 [get_ports {rst_n aresetn}]
