@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test pytest bench early model picture picture-routed signoff own-checks clean
+.PHONY: all test pytest bench early model formal picture picture-routed signoff signoff-narrow own-checks clean
 
 all: place
 
@@ -36,22 +36,41 @@ picture-routed: build/mpc/final.gds
 model:
 	$(MAKE) -C model/murphi model
 
-# whole sign-off from a clean checkout: flow to GDS, the sign-off command,
-# then the project's own checks on the final layout and netlist
+# proofs of the surviving mutants, outside CI
+formal:
+	$(PYTHON) scripts/prove_survivors.py
+
+# whole sign-off from a clean checkout: for each outline the flow to GDS, the
+# sign-off command and the project's own checks on the final layout and
+# netlist, then the pins of the two outlines compared
 signoff: build/mpc/final.gds
 	@status=0; \
 	signoff run signoff/mpc.toml --out build/signoff/mpc --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-narrow || status=1; \
+	$(PYTHON) scripts/compare_pins.py build/mpc/final.def build/mpc_narrow/final.def || status=1; \
+	exit $$status
+
+# sign-off of the reduced outline alone
+# The build folder is given, because this make exports its own to the next.
+# The frozen check reads the full outline's final database.
+NARROW := OUTLINE=narrow BUILD_DIR=build/mpc_narrow
+signoff-narrow:
+	$(MAKE) --no-print-directory $(NARROW) final
+	@status=0; \
+	signoff run signoff/mpc_narrow.toml --out build/signoff/mpc_narrow --record || status=1; \
+	$(MAKE) --no-print-directory $(NARROW) own-checks || status=1; \
 	exit $$status
 
 # own checks, each run even when an earlier one fails
+CHECK_DIR := $(if $(filter full,$(OUTLINE)),build/checks,build/checks/$(OUTLINE))
 OWN_CHECKS := \
-  "$(PYTHON) scripts/check_floorplan.py build/mpc/final.def" \
-  "$(PYTHON) scripts/check_clocks.py build/mpc/reports/final_clock_spread.txt" \
-  "$(PYTHON) scripts/scan_shift.py build/mpc/final.v --work build/checks/scan_shift" \
-  "$(PYTHON) scripts/reset_xcheck.py build/mpc/final.v --work build/checks/reset_xcheck"
+  "$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD_DIR)/final.def" \
+  "$(PYTHON) scripts/check_clocks.py $(BUILD_DIR)/reports/final_clock_spread.txt" \
+  "$(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/final.v --work $(CHECK_DIR)/scan_shift" \
+  "$(PYTHON) scripts/reset_xcheck.py $(BUILD_DIR)/final.v --work $(CHECK_DIR)/reset_xcheck"
 
-own-checks: build/mpc/final.gds
+own-checks: $(BUILD_DIR)/final.gds
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
@@ -65,4 +84,4 @@ test:
 	bash scripts/ci_test.sh
 
 clean:
-	rm -rf build/mpc build/signoff
+	rm -rf build/mpc build/mpc_narrow build/signoff

@@ -1,4 +1,4 @@
-# Timing repair on the routed database
+# Repair on the routed database
 
 source flow/setup.tcl
 source flow/stage_report.tcl
@@ -38,18 +38,17 @@ foreach net [$block getNets] {
   dict set nets [$net getName] [net_pins $net]
 }
 
-# Repair setup, then hold with the scan enable free
-repair_design
+# Repair slew and capacitance, then setup, then hold with the scan enable free
+# The slew margin covers the step from the flow's nominal extraction to the
+# slow corner's maximum RC at sign-off.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Count the changes
-# Routing only the changed nets among the kept wires converged too slowly
-# (still 659 violations after ten rounds with 867 hold buffers), so every
-# wire is destroyed below and routed again from its guides.
+# Unlock and count the changes
 set added_cells 0
 set moved_cells 0
 set resized_cells 0
@@ -66,41 +65,61 @@ foreach inst [$block getInsts] {
     incr [expr {$location eq [$inst getLocation] ? "resized_cells" : "moved_cells"}]
   }
 }
-set changed_nets 0
+
+# Drop the wires of every net whose pins changed or moved
+# Only those nets are then routed again among the kept wires.
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-    incr changed_nets
+    lappend changed_nets $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict get $cells [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed_nets $net
+      break
+    }
   }
 }
-puts "eco: $added_cells cells added, $moved_cells moved, $resized_cells resized, $changed_nets nets changed"
-global_route -end_incremental
-
-# Destroy the wires after the incremental route, which would route them all again
-foreach net [$block getNets] {
+puts "eco: $added_cells cells added, $moved_cells moved, $resized_cells resized, [llength $changed_nets] nets changed"
+foreach net $changed_nets {
   set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental
+global_connect
 
-# Route every net again
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+# Route the changed nets among the kept wires
+# The rounds are capped, so a patch that does not converge ends the stage
+# with its violations in the report instead of running on.
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
 
 # Repair antennas on the detailed wires
 # Each round adds diodes to the nets over the rule and routes them again.
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  if {![check_antennas]} break
+  set antenna_nets [check_antennas]
+  puts "eco: antenna round $round, $antenna_nets nets over the rule"
+  if {!$antenna_nets} break
   repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  global_connect
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
 }
 tee -file $build_dir/reports/eco_antennas.rpt -quiet {check_antennas -verbose}
-write_db $build_dir/eco.odb
 
-# Report on fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
-report_stage eco
+# Stop on router violations
+set drc_file [open $build_dir/reports/eco_drc.rpt r]
+set violations [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+puts "eco: $violations router violations"
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+if {$violations} {
+  error "eco: $violations router violations left after $eco_droute_iterations rounds"
+}

@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/stage_report.tcl
 source flow/clock_spread.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/droute.odb constraints/mpc_func.sdc
+load_stage $build_dir/eco.odb constraints/mpc_func.sdc
 
 # Fill the rows and connect every supply pin
 filler_placement $fill_cells

@@ -16,6 +16,7 @@ initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform_dir/make_tracks.tcl
+puts "floorplan: $outline outline, core $core_width x $core_height um"
 
 set block [ord::get_db_block]
 set sram [[ord::get_db] findMaster $sram_master]
@@ -185,3 +186,4 @@ foreach column {0 1} {
 # Report and save
 report_design_area
 write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,17 +1,28 @@
 # mpc flow rules
 
-BUILD_DIR ?= build/mpc
+# Outline: full, or narrow without the east eighth of the core
+OUTLINE ?= full
+ifeq ($(filter $(OUTLINE),full narrow),)
+$(error OUTLINE is full or narrow, not '$(OUTLINE)')
+endif
+FULL_BUILD_DIR := build/mpc
+BUILD_DIR ?= $(FULL_BUILD_DIR)$(if $(filter narrow,$(OUTLINE)),_narrow)
+# A make started from a recipe inherits the exported BUILD_DIR, which must
+# never send the reduced outline into the full outline's folder.
+ifeq ($(OUTLINE) $(abspath $(BUILD_DIR)),narrow $(abspath $(FULL_BUILD_DIR)))
+$(error BUILD_DIR $(FULL_BUILD_DIR) holds the full outline, give the reduced one its own)
+endif
 THREADS ?= 8
 # Detailed routing takes most of the run and is given more threads. Its
 # result repeats only at a fixed count.
 ROUTE_THREADS ?= 8
-ECO_THREADS ?= 12
+ECO_THREADS ?= 8
 RTL_FILES ?= $(wildcard rtl/*.sv)
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= python3
-export BUILD_DIR THREADS RTL_FILES
+export BUILD_DIR OUTLINE THREADS RTL_FILES
 
 SRAM_LIB_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -24,7 +35,9 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 
 # Inputs of each stage
 # A stage is rerun when the content of its inputs changes: its scripts, its
-# sections of flow/settings.tcl and, for synthesis, the RTL.
+# sections of flow/settings.tcl and, for synthesis, the RTL. Stages from the
+# floorplan on also count the outline, so a build folder that changes outline
+# starts again at the floorplan.
 SYNTH_SECTIONS := Design and run|Cells|Synthesis
 FLOORPLAN_SECTIONS := Design and run|Cells|Outline|Bank columns|Bank rows|Shape memory|Keep-outs|Pins|Power grid|Taps
 PLACE_SECTIONS := Design and run|Cells|Placement
@@ -44,7 +57,7 @@ SCAN_FILES := flow/setup.tcl flow/scan.tcl $(FLOW_SDC)
 CTS_FILES := flow/setup.tcl flow/cts.tcl flow/stage_report.tcl $(FLOW_SDC)
 GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/stage_report.tcl $(FLOW_SDC)
 DROUTE_FILES := flow/setup.tcl flow/droute.tcl flow/stage_report.tcl $(FLOW_SDC)
-ECO_FILES := flow/setup.tcl flow/eco.tcl flow/extract.tcl flow/stage_report.tcl $(FLOW_SDC)
+ECO_FILES := flow/setup.tcl flow/eco.tcl flow/stage_report.tcl $(FLOW_SDC)
 FINAL_FILES := flow/setup.tcl flow/finish.tcl flow/stage_report.tcl flow/clock_spread.tcl $(FLOW_SDC)
 
 # Print the settings lines of a stage, without comments
@@ -53,22 +66,22 @@ settings_sections = awk -v want='^($(1))$$' 'previous == "" && /^\# / {keep = (s
 # Rewrite a stamp only when its content changes
 define write_stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ md5sum $(2); $(call settings_sections,$(1)) | md5sum; } > $@.new
+	@{ md5sum $(2); $(call settings_sections,$(1)) | md5sum; $(if $(3),echo "outline $(3)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# Run a tool with a log and its run time
+# Run a tool with a log and its run time, the log in $(3) if given
 define run_logged
-	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
-	@echo "$(1): running, log in $(LOG_DIR)/$(1).log"
-	@start=$$(date +%s); $(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
+	@mkdir -p $(or $(3),$(LOG_DIR)) $(BUILD_DIR)/reports
+	@echo "$(1): running, log in $(or $(3),$(LOG_DIR))/$(1).log"
+	@start=$$(date +%s); $(2) > $(or $(3),$(LOG_DIR))/$(1).log 2>&1; status=$$?; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
-	  if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
+	  if [ $$status -ne 0 ]; then tail -20 $(or $(3),$(LOG_DIR))/$(1).log; exit $$status; fi
 endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place scan cts groute droute eco final ci-place check-floorplan check-scan FORCE
+.PHONY: synth floorplan place scan cts groute droute eco final views check-views ci-place check-floorplan check-scan FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.v
@@ -84,25 +97,25 @@ final: $(BUILD_DIR)/final.gds
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call write_stamp,$(SYNTH_SECTIONS),$(SYNTH_FILES))
 $(STAMP_DIR)/floorplan.md5: FORCE
-	$(call write_stamp,$(FLOORPLAN_SECTIONS),$(FLOORPLAN_FILES))
+	$(call write_stamp,$(FLOORPLAN_SECTIONS),$(FLOORPLAN_FILES),$(OUTLINE))
 $(STAMP_DIR)/place_global.md5: FORCE
-	$(call write_stamp,$(PLACE_SECTIONS),$(PLACE_GLOBAL_FILES))
+	$(call write_stamp,$(PLACE_SECTIONS),$(PLACE_GLOBAL_FILES),$(OUTLINE))
 $(STAMP_DIR)/place.md5: FORCE
-	$(call write_stamp,$(PLACE_SECTIONS),$(PLACE_FILES))
+	$(call write_stamp,$(PLACE_SECTIONS),$(PLACE_FILES),$(OUTLINE))
 $(STAMP_DIR)/report.md5: FORCE
-	$(call write_stamp,$(REPORT_SECTIONS),$(REPORT_FILES))
+	$(call write_stamp,$(REPORT_SECTIONS),$(REPORT_FILES),$(OUTLINE))
 $(STAMP_DIR)/scan.md5: FORCE
-	$(call write_stamp,$(SCAN_SECTIONS),$(SCAN_FILES))
+	$(call write_stamp,$(SCAN_SECTIONS),$(SCAN_FILES),$(OUTLINE))
 $(STAMP_DIR)/cts.md5: FORCE
-	$(call write_stamp,$(CTS_SECTIONS),$(CTS_FILES))
+	$(call write_stamp,$(CTS_SECTIONS),$(CTS_FILES),$(OUTLINE))
 $(STAMP_DIR)/groute.md5: FORCE
-	$(call write_stamp,$(GROUTE_SECTIONS),$(GROUTE_FILES))
+	$(call write_stamp,$(GROUTE_SECTIONS),$(GROUTE_FILES),$(OUTLINE))
 $(STAMP_DIR)/droute.md5: FORCE
-	$(call write_stamp,$(DROUTE_SECTIONS),$(DROUTE_FILES))
+	$(call write_stamp,$(DROUTE_SECTIONS),$(DROUTE_FILES),$(OUTLINE))
 $(STAMP_DIR)/eco.md5: FORCE
-	$(call write_stamp,$(ECO_SECTIONS),$(ECO_FILES))
+	$(call write_stamp,$(ECO_SECTIONS),$(ECO_FILES),$(OUTLINE))
 $(STAMP_DIR)/final.md5: FORCE
-	$(call write_stamp,$(FINAL_SECTIONS),$(FINAL_FILES))
+	$(call write_stamp,$(FINAL_SECTIONS),$(FINAL_FILES),$(OUTLINE))
 
 # Run-time SRAM views are rewritten only when their generator's content
 # changes, like the stages.
@@ -115,9 +128,23 @@ $(STAMP_DIR)/sram_lef.md5: FORCE
 $(SRAM_LIB): $(STAMP_DIR)/sram_lib.md5
 	tclsh flow/sram_lib.tcl $(SRAM_LIB_KIT) $@
 
+ifeq ($(OUTLINE),full)
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.md5 $(SRAM_LIB)
 	$(call run_logged,synth,$(YOSYS) -c flow/synth.tcl)
 	@cat $(BUILD_DIR)/reports/synth_cells.txt
+else
+# The reduced outline is laid out from the full outline's netlist, the frozen
+# one, so that both outlines hold the same gates even if the synthesis inputs
+# change later. The copy is refreshed only when it differs, so that later
+# stages keep their dates.
+$(BUILD_DIR)/synth.v: $(FULL_BUILD_DIR)/synth.v FORCE
+	@mkdir -p $(BUILD_DIR)
+	@if ! cmp -s $< $@; then cp $< $@; echo "synth: netlist taken from $<"; fi
+
+$(FULL_BUILD_DIR)/synth.v:
+	@echo "synth: $@ is missing, run make synth for the full outline first"
+	@exit 1
+endif
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(STAMP_DIR)/floorplan.md5 $(SRAM_LIB)
 	$(call run_logged,floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
@@ -134,7 +161,7 @@ $(BUILD_DIR)/reports/place_summary.txt: $(BUILD_DIR)/place.odb $(STAMP_DIR)/repo
 
 $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(STAMP_DIR)/scan.md5
 	$(call run_logged,scan,$(OPENROAD_RUN) flow/scan.tcl)
-	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/scan.def
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD_DIR)/scan.def
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(STAMP_DIR)/cts.md5
 	$(call run_logged,cts,$(OPENROAD_RUN) flow/cts.tcl)
@@ -152,27 +179,75 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 	$(call run_logged,droute,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl)
 	@cat $(BUILD_DIR)/reports/droute_summary.txt
 
+# Repair on the routed database reads the SPEF that the detailed-route
+# stage extracted after saving its database.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
-	$(call run_logged,extract,env EXTRACT_ODB=$(BUILD_DIR)/droute.odb EXTRACT_SPEF=$(BUILD_DIR)/droute.spef $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_logged,eco,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
-	@cat $(BUILD_DIR)/reports/eco_summary.txt
+	@grep "^eco:" $(LOG_DIR)/eco.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/final.md5
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.md5
 	$(call run_logged,finish,$(OPENROAD_RUN) flow/finish.tcl)
 
 $(STAMP_DIR)/gds.md5: FORCE
-	$(call write_stamp,,flow/gds.py)
+	$(call write_stamp,,flow/gds.py,$(OUTLINE))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(SRAM_LEF) $(STAMP_DIR)/gds.md5
 	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(SRAM_LEF) $@)
 
+# Block views
+# Sessions keep their logs and the run-time SDC in views/run, beside the views.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_RUN_DIR := $(VIEWS_DIR)/run
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SDCS := $(VIEWS_DIR)/mpc_func.sdc $(VIEWS_DIR)/mpc_shift.sdc
+MODEL_SDC := $(VIEWS_RUN_DIR)/mpc_func_model.sdc
+VIEWS := $(VIEWS_DIR)/mpc.gds $(VIEWS_DIR)/mpc.lef $(VIEWS_DIR)/mpc.v $(VIEW_SDCS) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mpc_$(corner).lib $(VIEWS_DIR)/mpc_$(corner).spef)
+
+views: $(VIEWS)
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR)
+
+# Check the views again without a rebuild
+check-views:
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR)
+
+# Copies of the final layout, netlist and mode constraints
+$(VIEWS_DIR)/mpc.gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/mpc.v: $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final.v $@
+
+$(VIEW_SDCS): $(VIEWS_DIR)/%: constraints/% $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract with edge pins and met5 supply pins
+$(VIEWS_DIR)/mpc.lef: $(BUILD_DIR)/final.odb flow/abstract.tcl
+	$(call run_logged,abstract,$(OPENROAD_RUN) flow/abstract.tcl,$(VIEWS_RUN_DIR))
+
+# Functional constraints for the models, without the input driver
+# The parent times its own drivers into the ports, so a driving cell here
+# would count that delay twice. Exactly one line is expected.
+$(MODEL_SDC): constraints/mpc_func.sdc
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "$<: expected one set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+# Models and parasitics of one corner, each corner in a session of its own
+$(VIEWS_DIR)/mpc_%.lib $(VIEWS_DIR)/mpc_%.spef: $(BUILD_DIR)/final.odb $(SRAM_LIB) $(MODEL_SDC) flow/views.tcl
+	$(call run_logged,views_$*,env VIEW_CORNER=$* $(OPENROAD_RUN) flow/views.tcl,$(VIEWS_RUN_DIR))
+	@grep "^views: $*, ports" $(VIEWS_RUN_DIR)/views_$*.log
+
 # Stitched chains against the floorplan and scan rules
 check-scan: $(BUILD_DIR)/scan.odb
-	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/scan.def
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD_DIR)/scan.def
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place.odb
-	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/place.def
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD_DIR)/place.def
 
 # CI: global placement, then the constraint, macro and supply checks per mode
 ci-place: $(BUILD_DIR)/place_global.odb
@@ -183,4 +258,4 @@ ci-place: $(BUILD_DIR)/place_global.odb
 	  status=$$?; grep "^ci_check" $(LOG_DIR)/$$name.log; \
 	  if [ $$status -ne 0 ]; then echo "$$name: FAIL"; exit 1; fi; \
 	done
-	$(PYTHON) scripts/check_floorplan.py --stage global $(BUILD_DIR)/place_global.def
+	$(PYTHON) scripts/check_floorplan.py --stage global --outline $(OUTLINE) $(BUILD_DIR)/place_global.def

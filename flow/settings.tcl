@@ -21,29 +21,34 @@ set abc_driver_cell sky130_fd_sc_hd__buf_4
 set abc_load_ff 10
 
 # Outline
-# Macro area is 9 x 683.1 x 416.54 um = 2.561 mm2. Utilization counts the
-# placed cells with their taps. The first synthesis gave 0.341 mm2 of cells,
-# scan flops, port buffers and repair at placement brought it to 0.418 mm2,
-# and the taps add 0.076 mm2. Allowing 0.035 mm2 for the clock tree and the
-# timing and hold repair gives 0.529 mm2. At 42% the core is
-# (0.529 + 2.561) / 0.42 = 7.357 mm2, and a height of 1.3 times the width
-# gives W = sqrt(7.357 / 1.3) = 2.379 mm and H = 3.092 mm. W is rounded to the
-# 0.46 um site and H to the 2.72 um row. These areas are the trial netlist's
-# at FIT_BINS 2. At FIT_BINS 1 the same steps give about 7.27 mm2, which this
-# outline holds at 41.5%, inside the tolerance. The outline is derived again
-# from the frozen netlist.
-set aspect_ratio 1.3
-set target_utilization 0.42
-set utilization_tolerance 0.03
-set core_width 2378.20
+# The core was sized on the trial netlist for 42% utilization at a height of
+# 1.3 times the width. The frozen netlist fills it to 42.3% with its taps and
+# 2.561 mm2 of macros, so it was kept at freeze. The width is a whole number of
+# 0.46 um sites and the height of 2.72 um rows.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "full"}]
+set full_core_width 2378.20
 set core_height 3092.64
 set core_margin_x 10.12
 set core_margin_y 10.88
-# The reduced outline gives up the east eighth of this width, and the north and
-# south pins stay west of 7/12 of it, so both rules are kept in both outlines.
-set full_core_width 2378.20
+set site_width 0.46
+# The reduced outline gives up an east strip of one eighth of the full width,
+# rounded down to whole sites (646 sites, 297.16 um), and keeps the height.
+# North and south pins stay west of 7/12 of the full width, so both rules hold
+# in both outlines.
 set east_strip_fraction [expr {1.0 / 8}]
 set pin_bound_fraction [expr {7.0 / 12}]
+switch $outline {
+  full {
+    set core_width $full_core_width
+  }
+  narrow {
+    set strip_sites [expr {int(floor($east_strip_fraction * $full_core_width / $site_width))}]
+    set core_width [format %.2f [expr {$full_core_width - $strip_sites * $site_width}]]
+  }
+  default {
+    error "settings: outline $outline is neither full nor narrow"
+  }
+}
 
 # Bank columns
 # Column A (banks 0-3) is in R0, column B (banks 4-7) is mirrored about the
@@ -115,6 +120,16 @@ set tap_distance 14
 
 # Placement
 set place_density 0.55
+# The fit engine is held to the north band west of the shape memory during
+# global placement. Left free, the placer packed the 64-word bin array into
+# the central channel between bank rows 2 and 3, where the transport and load
+# routes already crowd met2 to met4 and the array's clock and load nets
+# detoured by up to 3 mm. The band holds the engine's 0.23 mm2 of cells at
+# about 45%. It starts above the read-data stages of row 3 and leaves a strip
+# under the north pins for the AXI slave and the register file, and it is the
+# same in both outlines.
+set fit_region_pattern u_fit.*
+set fit_region {250.0 2430.0 1160.0 3000.0}
 set conb_padding 1
 set min_routing_layer met1
 set max_routing_layer met4
@@ -141,6 +156,7 @@ set cts_cluster_size 20
 set cts_cluster_diameter 60
 set sram_clock_pins {clk0 clk1}
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp*
+set clock_gate_driver sky130_fd_sc_hd__sdlclkp_4
 # Clock gates are clustered like registers, about one bank stage apart.
 set cts_gate_cluster_size 8
 set cts_gate_cluster_diameter 150
@@ -157,14 +173,24 @@ set clock_balance_tolerance 0.15
 set clock_repeater sky130_fd_sc_hd__clkbuf_8
 set clock_repeater_distance 400
 set sram_clock_driver sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_driver sky130_fd_sc_hd__clkbuf_8
 set clock_delay_rounds 6
 set aclk_delay_steps 6
 set aclk_balance_target 0.15
 set aclk_balance_limit 0.30
 
 # Timing repair
-set setup_margin 0.0
+# The setup margin covers the step from the flow's last estimate to the
+# sign-off timing. On clock tree 3 the flow's extracted setup was 0.03 ns
+# worse than sign-off's and its global-route estimate 0.22 ns worse, while
+# sign-off reads maximum RC at the slow corner where the flow extracts with
+# nominal rules.
+set setup_margin 0.1
 set hold_margin 0.1
+# Repair on the routed database aims under the limits by these fractions,
+# because sign-off extracts the slow corner with maximum RC.
+set eco_slew_margin 20
+set eco_cap_margin 20
 
 # Global route
 # Clock nets stay off met1 and met2, where the cells' pins crowd them.
@@ -181,6 +207,8 @@ set antenna_ratio_margin 10
 
 # Detailed route
 set droute_iterations 64
+# A patch among kept wires converges in a few rounds or not at all.
+set eco_droute_iterations 20
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -199,3 +227,7 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.15}
 # follows the ratio of the mean insertions (1.75 to 4.39 ns).
 set skew_limit_ss_100C_1v60 1.0
 set skew_limit_ff_n40C_1v95 0.4
+# The mean clk insertion that a tree balanced by structure reaches, with
+# about 10% above the derived 5.5 ns and 2.1 ns for placement.
+set insertion_limit_ss_100C_1v60 6.0
+set insertion_limit_ff_n40C_1v95 2.4

@@ -13,18 +13,22 @@ from check_floorplan import read_settings  # noqa: E402
 def read_spread(path):
     figures = {}
     srams = {}
+    owners = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
         sram = re.match(r"^sram_clock_(\S+)_ns (\S+) (-?[\d.]+)$", line)
+        owner = re.match(r"^sram_owner_(\S+)_ns (\S+) (-?[\d.]+)$", line)
         figure = re.match(r"^(\w+)_ns (-?[\d.]+)$", line)
         if sram:
             srams.setdefault(sram.group(1), {})[sram.group(2)] = float(sram.group(3))
+        elif owner:
+            owners.setdefault(owner.group(1), {})[owner.group(2)] = float(owner.group(3))
         elif figure:
             figures[figure.group(1)] = float(figure.group(2))
         else:
             raise ValueError(f"{path}:{number}: unread line '{line}'")
-    return figures, srams
+    return figures, srams, owners
 
 
 def main():
@@ -35,7 +39,7 @@ def main():
 
     settings = read_settings(args.settings)
     print(f"check_clocks: reading {args.report}")
-    figures, srams = read_spread(args.report)
+    figures, srams, owners = read_spread(args.report)
     failures = 0
 
     def check(name, passed, detail):
@@ -53,12 +57,21 @@ def main():
         if corner not in srams or len(srams[corner]) != 18:
             check(f"SRAM clock pins at {corner}", False, f"{len(srams.get(corner, {}))} of 18 in the report")
             return 1
+        if corner not in owners or set(owners[corner]) != set(srams[corner]):
+            check(f"SRAM owner registers at {corner}", False, "not given for every SRAM clock pin")
+            return 1
 
     # Balance aclk to the clk mean
     for corner in corners:
         gap = figures[f"aclk_latency_mean_{corner}"] - figures[f"clk_latency_mean_{corner}"]
         check(f"aclk balance at {corner}", abs(gap) <= settings["aclk_balance_limit"],
               f"aclk mean {gap:+.3f} ns from clk, limit {settings['aclk_balance_limit']:.3f}")
+
+    # Mean insertion against the derived limits
+    for corner in corners:
+        limit = settings[f"insertion_limit_{corner}"]
+        mean = figures[f"clk_latency_mean_{corner}"]
+        check(f"clk insertion at {corner}", mean <= limit, f"mean {mean:.3f} ns, limit {limit:.3f}")
 
     # Register skew within each clock
     for corner in corners:
@@ -69,7 +82,7 @@ def main():
             check(f"{clock} skew at {corner}", high - low <= limit,
                   f"registers {low:.3f} to {high:.3f} ns, skew {high - low:.3f}, limit {limit:.3f}")
 
-    # SRAM clock pins within the clk register spread
+    # SRAM clock pins within the clk register spread, none ahead of its own module's registers
     for corner in corners:
         low = figures[f"clk_latency_min_{corner}"]
         high = figures[f"clk_latency_max_{corner}"]
@@ -79,6 +92,13 @@ def main():
             pin, value = sorted(outside.items())[0]
             detail += f", {len(outside)} outside the registers' {low:.3f} to {high:.3f}, first {pin} at {value:.3f}"
         check(f"SRAM clocks at {corner}", not outside, detail)
+        ahead = {pin: owners[corner][pin] - value for pin, value in srams[corner].items()
+                 if value < owners[corner][pin]}
+        detail = "every pin at or after its module's earliest register"
+        if ahead:
+            pin, lead = max(ahead.items(), key=lambda item: item[1])
+            detail = f"{len(ahead)} pins ahead of their module's earliest register, worst {pin} by {lead:.3f} ns"
+        check(f"SRAM clocks against their registers at {corner}", not ahead, detail)
 
     print(f"check_clocks: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0

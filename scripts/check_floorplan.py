@@ -19,6 +19,15 @@ SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 FILLER = re.compile(r"^sky130_fd_sc_hd__(fill|decap)_\w+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*$")
 
+# Outlines at RTL freeze
+# Utilization counts cells, taps and macros. Its floor is the frozen netlist
+# alone, before closure adds any cell, and its ceiling is 3.14 mm2, where the
+# outline derived at 42% (48% for the reduced one) leaves its die-area goal.
+OUTLINES = {
+    "full": {"title": "full", "core": (2378.20, 3092.64), "utilization": (0.408, 0.427)},
+    "narrow": {"title": "reduced", "core": (2081.04, 3092.64), "utilization": (0.464, 0.488)},
+}
+
 
 def read_settings(path):
     """Numeric and word values of the 'set NAME VALUE' lines."""
@@ -228,11 +237,20 @@ def trace_chains(design, checker, settings):
                   f"scan enables driven from {', '.join(sorted(str(e) for e in enables))}")
 
 
+def outline_of(die_width, settings):
+    """Outline whose die is this wide, or None."""
+    for name, outline in OUTLINES.items():
+        if abs(die_width - outline["core"][0] - 2 * settings["core_margin_x"]) < 0.005:
+            return name
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--stage", choices=["global", "detail"], default="detail")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), help="taken from the die width when not given")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -249,8 +267,16 @@ def main():
     full_width = settings["full_core_width"]
 
     # Outline
-    checker.check("outline", abs(core_height / full_width - settings["aspect_ratio"]) < 0.01,
-                  f"core {core_width:.2f} x {core_height:.2f} um, height {core_height / full_width:.3f} times the full width")
+    outline = OUTLINES.get(args.outline or outline_of(die_urx - die_llx, settings))
+    if outline:
+        frozen_width, frozen_height = outline["core"]
+        checker.check("outline", abs(core_width - frozen_width) < 0.005 and abs(core_height - frozen_height) < 0.005,
+                      f"{outline['title']} outline, core {core_width:.2f} x {core_height:.2f} um, "
+                      f"frozen at {frozen_width:.2f} x {frozen_height:.2f} um")
+    else:
+        known = ", ".join(f"{o['title']} {o['core'][0] + 2 * settings['core_margin_x']:.2f}" for o in OUTLINES.values())
+        checker.check("outline", False, f"die {die_urx - die_llx:.2f} um wide matches no outline ({known} um), "
+                      f"core {core_width:.2f} x {core_height:.2f} um")
 
     # Utilization
     macros = {}
@@ -264,10 +290,13 @@ def main():
             macros[name] = macro_box(x, y, orient, sizes[master]) + (orient,)
         cell_area += width * height
     utilization = cell_area / (core_width * core_height)
-    target = settings["target_utilization"]
-    tolerance = settings["utilization_tolerance"]
-    checker.check("utilization", abs(utilization - target) <= tolerance,
-                  f"{100 * utilization:.1f}% of the core (target {100 * target:.0f}% +/- {100 * tolerance:.0f})")
+    if outline:
+        low, high = outline["utilization"]
+        checker.check("utilization", low <= utilization <= high,
+                      f"{100 * utilization:.1f}% of the core, {cell_area / 1e6:.4f} mm2 "
+                      f"(allowed {100 * low:.1f}% to {100 * high:.1f}%)")
+    else:
+        checker.check("utilization", False, f"{100 * utilization:.1f}% of the core, with no outline to hold it to")
 
     # Macros
     checker.check("macro count", len(macros) == 9, f"{len(macros)} SRAM macros")

@@ -1,0 +1,365 @@
+# Clock tree balance
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Find the clock gate above a clock pin, if there is one
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Slow-corner arrival of a pin in ns
+proc arrival {pin_name} {
+  return [expr {[get_property [get_pins $pin_name] arrival_max_rise]}]
+}
+
+# Sort the clk register latencies by the gate above each register
+# Latencies are those of signoff's mean clock arrival, at the slow corner.
+proc gate_latencies {} {
+  set by_gate {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [gate_above $iterm]
+    set gate_name [expr {$gate eq "" ? "" : [$gate getName]}]
+    dict lappend by_gate $gate_name [list $iterm [expr {[dict get $corners $::report_corner] * 1e9}]]
+  }
+  return $by_gate
+}
+
+proc mean_latency {entries} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  return [expr {$sum / [llength $entries]}]
+}
+
+# Mean latency of the gated registers, the target of every other branch
+proc gated_mean {by_gate} {
+  set all {}
+  dict for {gate entries} $by_gate {
+    if {$gate ne ""} {
+      lappend all {*}$entries
+    }
+  }
+  return [mean_latency $all]
+}
+
+# Insert a delay cell ahead of some clock pins, at their centre
+# The cell is the longest of the list that does not overshoot the need.
+set delay_index 0
+proc insert_delay {iterms need} {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [$iterm getName /]]
+  }
+  set count [llength $iterms]
+  set x [ord::dbu_to_microns [expr {$sum_x / $count}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / $count}]]
+  foreach {cell delay} $::clock_delay_cells {
+    if {$delay <= $need + $::clock_balance_tolerance} break
+  }
+
+  # Give register pins a clock buffer of their own behind the delay cell
+  # The delay cells are size 1 and reach 0.4 ns of slew at tt on a dozen
+  # register pins, against the 150 ps limit.
+  if {$count > 1} {
+    insert_buffer -buffer_cell $::clock_leaf_driver -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_delay_driver_$::delay_index \
+      -net_name clock_delay_driver_net_$::delay_index
+    set leaf_driver [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+    set pins [get_pins [$leaf_driver getName]/A]
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list $x $y] -buffer_name clock_delay_$::delay_index \
+    -net_name clock_delay_net_$::delay_index
+  incr ::delay_index
+}
+
+# Find the tree net above a clock input where its registers would reach the target
+# The input is a gate's CLK or a leaf buffer's A pin.
+proc higher_net {clock_input late} {
+  set wanted [expr {[arrival [$clock_input getName /]] - $late}]
+  set net [$clock_input getNet]
+  set best $net
+  while {[set driver [net_driver $net]] ne ""} {
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    if {[net_driver $net] eq ""} break
+    if {[arrival [$driver getName]/X] < $wanted} break
+    set best [[$driver findITerm X] getNet]
+  }
+  if {$best eq [$clock_input getNet]} {
+    return ""
+  }
+  return $best
+}
+
+# Update parasitics after a change to the trees
+# On global-route parasitics the changed nets are routed incrementally first.
+# Changes are made on placement parasitics, since every buffer inserted on
+# global-route parasitics reroutes its nets at once, and that took minutes
+# per round.
+set parasitics_source placement
+proc update_parasitics {} {
+  if {$::parasitics_source eq "global_routing"} {
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  estimate_parasitics -$::parasitics_source
+}
+
+proc prepare_changes {} {
+  if {$::parasitics_source eq "global_routing"} {
+    estimate_parasitics -placement
+  }
+}
+
+# Print the clk register spread
+proc report_spread {label by_gate} {
+  set spread {}
+  dict for {gate entries} $by_gate {
+    foreach entry $entries {
+      lappend spread [lindex $entry 1]
+    }
+  }
+  puts "cts: $label, clk registers\
+    [format %.3f [tcl::mathfunc::min {*}$spread]] to [format %.3f [tcl::mathfunc::max {*}$spread]] ns"
+}
+
+# Delays for the early leaves among some registers
+# A leaf buffer that clocks nothing but these registers is delayed at its
+# input, where the delay cell sees one light load. Other leaves are delayed
+# at the register pins.
+proc leaf_delays {entries} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [[lindex $entry 0] getNet] $entry
+  }
+  set delays {}
+  dict for {net group} $groups {
+    set need [expr {$::target - [mean_latency $group]}]
+    if {$need < $::clock_balance_tolerance} continue
+    set driver [net_driver $net]
+    if {$driver ne "" && [lsearch $::cts_buffers [[$driver getMaster] getName]] >= 0
+        && [llength [$net getITerms]] == [llength $group] + 1} {
+      lappend delays [list [list [$driver findITerm A]] $need]
+      continue
+    }
+    set iterms {}
+    foreach entry $group {
+      lappend iterms [lindex $entry 0]
+    }
+    lappend delays [list $iterms $need]
+  }
+  return $delays
+}
+
+# Moves for the late leaves among some registers
+# A leaf buffer whose registers are late is hung higher in the tree, as a
+# late gate is.
+proc leaf_moves {entries} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [[lindex $entry 0] getNet] $entry
+  }
+  set moves {}
+  dict for {net group} $groups {
+    set late [expr {[mean_latency $group] - $::target}]
+    if {$late < $::clock_balance_tolerance} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch $::cts_buffers [[$driver getMaster] getName]] < 0} continue
+    set higher [higher_net [$driver findITerm A] $late]
+    if {$higher ne ""} {
+      lappend moves [list [$driver findITerm A] $higher]
+    }
+  }
+  return $moves
+}
+
+# Balance every branch of clk to the mean of the gated registers
+# A gate or a leaf whose registers are late is hung higher in the tree. A gate
+# whose registers are early gets a delay cell at its clock pin. Early
+# leaves get delay cells too, among the ungated registers and under any
+# gate that is on target as a whole, because the tree below a large gate
+# spreads by up to a nanosecond.
+proc balance_branches {} {
+  set by_gate [gate_latencies]
+  set ::target [gated_mean $by_gate]
+  puts "cts: gated clk registers at [format %.3f $::target] ns mean"
+  report_spread "$::parasitics_source parasitics" $by_gate
+  for {set round 1} {$round <= $::clock_delay_rounds} {incr round} {
+    set delays {}
+    set moves {}
+    dict for {gate entries} $by_gate {
+      set offset [expr {[mean_latency $entries] - $::target}]
+      if {$gate eq "" || abs($offset) <= $::clock_balance_tolerance} {
+        lappend delays {*}[leaf_delays $entries]
+        lappend moves {*}[leaf_moves $entries]
+      } elseif {$offset > $::clock_balance_tolerance} {
+        set net [higher_net [[$::block findInst $gate] findITerm CLK] $offset]
+        if {$net ne ""} {
+          lappend moves [list [[$::block findInst $gate] findITerm CLK] $net]
+        }
+      } elseif {$offset < -$::clock_balance_tolerance} {
+        lappend delays [list [list [[$::block findInst $gate] findITerm CLK]] [expr {-$offset}]]
+      }
+    }
+    set changes [expr {[llength $delays] + [llength $moves]}]
+    if {!$changes} break
+    prepare_changes
+    foreach delay $delays {
+      insert_delay {*}$delay
+    }
+    foreach move $moves {
+      lassign $move gate_clock net
+      $gate_clock disconnect
+      $gate_clock connect $net
+    }
+    update_parasitics
+    set by_gate [gate_latencies]
+    report_spread "round $round, $changes changes" $by_gate
+  }
+  return $by_gate
+}
+
+# Delay the SRAM clock pins to the mean of the gated registers
+proc delay_sram_clocks {entries} {
+  for {set round 1} {$round <= $::clock_delay_rounds} {incr round} {
+    set delays {}
+    foreach entry $entries {
+      lassign $entry driver_input pin_name
+      set need [expr {$::target - [arrival $pin_name]}]
+      if {$need > $::clock_balance_tolerance} {
+        lappend delays [list [list $driver_input] $need]
+      }
+    }
+    if {![llength $delays]} break
+    prepare_changes
+    foreach delay $delays {
+      insert_delay {*}$delay
+    }
+    update_parasitics
+  }
+  foreach entry $entries {
+    set pin_name [lindex $entry 1]
+    puts "cts: $pin_name at [format %.3f [arrival $pin_name]] ns"
+  }
+}
+
+# Remove the aclk delay cell that best fits a lateness, if any fits
+proc remove_aclk_delay {late} {
+  set best ""
+  set best_delay 0.0
+  foreach inst [$::block getInsts] {
+    if {![string match aclk_delay_* [$inst getName]]} continue
+    set delay [dict get $::clock_delay_cells [[$inst getMaster] getName]]
+    if {$delay <= $late + $::clock_balance_tolerance && $delay > $best_delay} {
+      set best $inst
+      set best_delay $delay
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  puts "cts: [$best getName] removed"
+  set input [[$best findITerm A] getNet]
+  set output [[$best findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# Delay aclk to the mean clk insertion
+# Paths between the two clocks are timed as synchronous, so their means are
+# kept within aclk_balance_limit at the slow corner. Delay cells at the pin
+# take the place of a chain of clock buffers. The routed pass finds aclk
+# later than the placement estimate did, so cells are removed as well as
+# added.
+set aclk_delay_count 0
+proc delay_aclk {strict} {
+  set port_box [[lindex [[$::block findBTerm aclk] getBPins] 0] getBBox]
+  for {set step 1} {$step <= $::aclk_delay_steps} {incr step} {
+    set gap [expr {[mean_clock_arrival clk $::report_corner] - [mean_clock_arrival aclk $::report_corner]}]
+    puts "cts: aclk [format %.3f $gap] ns ahead of clk"
+    if {$gap < -$::aclk_balance_target} {
+      prepare_changes
+      if {![remove_aclk_delay [expr {-$gap}]]} break
+      update_parasitics
+      continue
+    }
+    if {$gap < $::aclk_balance_target} break
+    foreach {cell delay} $::clock_delay_cells {
+      if {$delay <= $gap + $::clock_balance_tolerance} break
+    }
+    incr ::aclk_delay_count
+    prepare_changes
+    insert_buffer -buffer_cell $cell -net [get_nets aclk] \
+      -location [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMax]] + 5.0 * $::aclk_delay_count}]] \
+      -buffer_name aclk_delay_$::aclk_delay_count
+    update_parasitics
+  }
+  if {abs($gap) > $::aclk_balance_limit} {
+    set message "cts: aclk is [format %.3f $gap] ns from the mean clk insertion"
+    if {$strict} {
+      error $message
+    }
+    puts $message
+  }
+}
+
+# Mark every tree net as a clock
+# Buffers inserted by the steps above leave signal nets in the trees, and
+# the router keeps only clock nets on the clock layers.
+proc mark_clock_nets {} {
+  set marked 0
+  foreach net [$::block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} continue
+    set name [$driver getName]
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]
+        || [regexp {^(clock_delay|clock_delay_driver|clock_repeater|sram_clock_driver|aclk_delay)_} $name]} {
+      $net setSigType CLOCK
+      incr marked
+    }
+  }
+  puts "cts: $marked tree nets marked as clocks"
+}
+
+# The SRAM clock pins with the input of the driver that each hangs on
+proc sram_clock_entries {} {
+  set entries {}
+  foreach pin [get_pins *u_macro/clk*] {
+    set pin_name [get_full_name $pin]
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "" || ![string match sram_clock_driver_* [$driver getName]]} {
+      error "clock: $pin_name is not driven by its own SRAM clock driver"
+    }
+    lappend entries [list [$driver findITerm A] $pin_name]
+  }
+  return $entries
+}
