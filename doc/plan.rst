@@ -424,6 +424,46 @@ behind ``mpc_clock_gate``, with the scan enable on SCE. They gate the bank
 stages by their valid bits, the fit engine while it is idle, and the
 register file by its write enables.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clock pins are on the south edge, under the central channel, while
+the fit engine's registers fill the north band about 3 mm away. Each tree
+therefore starts with a trunk of clkbuf_8 repeaters on met3 and met4, at
+most 400 um apart, which take about 0.2 ns a stage at tt and 0.34 ns at
+ss. A tree balanced by its structure brings every register the same wire
+length from the pin, about 1.55 mm up to the middle of the die and then
+up to 2.75 mm out to a corner, so some 11 repeater stages, 3.7 ns at ss.
+Below the trunk come the branch buffers, a clock gate where there is one,
+the gated tree and the leaf buffer, about six levels of 0.3 ns. The mean
+``clk`` insertion that the tree should reach is therefore about 5.5 ns at
+ss_100C_1v60. The fast corner is 2.6 times faster for these cells
+(measured on the routed tree of the first passes), so about 2.1 ns at
+ff_n40C_1v95.
+
+The spread comes from the levels that differ between branches. A gated
+register sees the gate and one or two more buffer levels than a free one,
+0.4 to 0.8 ns at ss, so the free branches and the SRAM clock pins are
+delayed by one delay cell (0.36 to 0.8 ns at ss), chosen to within 0.15
+ns. With 0.3 ns of leaf-level spread inside a gated tree, the registers of
+``clk`` should lie within 1.0 ns at ss and, scaled by the corner ratio,
+0.4 ns at ff. ``aclk`` has some 150 registers near the north edge and
+no gates, so its tree is shorter. It is delayed at its pin until its mean
+insertion is within 0.3 ns of the ``clk`` mean at ss. Each SRAM clock pin
+hangs on the branch of its own bank's gates and must not arrive before the
+earliest register of its bank, so that a bank's read address is never
+taken by the macro ahead of the register that sends it.
+
+Every net of a tree, gated or not, is a buffered tree whose leaves meet the
+150 ps clock-pin slew limit at tt: a gate that drives registers directly
+is sized to sdlclkp_4, and every delay cell that serves more than one
+register pin drives them through a clkbuf_8 of its own. Tree nets are
+routed on met3 and met4. The global router does not keep that layer range
+where the two layers are full, so the flow reports, after each global
+route, every tree net that runs on met1 or met2 and how far.
+scripts/check_clocks.py holds the final layout to the spread and balance
+figures above, and to these insertion limits at the two corners.
+
 Floorplan
 ---------
 
@@ -460,13 +500,25 @@ and H = 3.103 mm. Rounded to the 0.46 um site and the 2.72 um row, the
 full core is 2,386.94 um by 3,103.52 um (5,189 sites by 1,141 rows, height
 1.300 times width), and the die adds the 10.12 um and 10.88 um margins on
 each side, 2,407.18 um by 3,125.28 um. The current outline holds the same
-cells at 42.3%, inside the 3-point tolerance, so it is kept for the full
-outline.
+cells at 42.3%, and its die of 2,398.44 um by 3,114.40 um (7.470 mm2) is
+inside the die-area goal, so it is kept for the full outline.
 
 The reduced outline gives up an east strip of one eighth of the width and
 keeps the height. Of the derived core that leaves 2,088.40 um (4,540
 sites) by 3,103.52 um, which the same cells fill to 48.0%. Of the current
-core it leaves 2,081.04 um after rounding to the site, at 48.3%.
+core, with the strip rounded down to 646 whole sites (297.16 um), it
+leaves 2,081.04 um (4,524 sites) at 48.3%, and a die of 2,101.28 um by
+3,114.40 um (6.544 mm2) inside its own goal. It is built from the full
+outline's netlist with ``make OUTLINE=narrow``.
+
+scripts/check_floorplan.py holds each outline, told apart by its die
+width, to its core and to a utilization band that leaves room for the
+cells that closure adds. The band starts at the frozen netlist alone with
+its scan flops, ties and taps (40.8% of the full core, 46.4% of the
+reduced one, whose shorter rows take 0.015 mm2 fewer taps) and ends at
+3.14 mm2 of cells, taps and macros, where the outline derived at 42% or
+48% would leave its die-area goal (42.7% and 48.8%). The routed full
+outline stands at 42.3%, so closure can still add about 0.03 mm2.
 
 Macros
 ~~~~~~
@@ -484,7 +536,11 @@ above (its port 0 pins on the south edge). The shape memory and the fit
 engine fill a north band beside the AXI pins and at the north end of the
 west edge, where the result pins are. Capture registers stand in a column
 along the west edge. Channel mouths get soft placement blockages so that
-the placer keeps them for routing. The reduced outline keeps every macro
+the placer keeps them for routing. The fit engine is held to its band,
+west of the shape memory and below a strip kept for the AXI slave and the
+register file, during global placement only: left free, the placer packed
+its bin array into the central channel between rows 2 and 3, where its
+clock and load nets crossed the bank traffic. The reduced outline keeps every macro
 and pin in place and shrinks only the region east of column B.
 
 Pins
@@ -503,8 +559,10 @@ Power grid
 ~~~~~~~~~~
 
 The grid is met1 rails, met4 straps and met5 straps, and the met5 straps
-are the block's supply pins, on which the chip's straps land. The macros'
-supply pins join the grid from met4 and met5. Signals route on met1 to
+are the block's supply pins, on which the chip's straps land. The straps
+are laid at their pitch from the core's south-west corner, so the reduced
+outline has the full outline's straps and supply pins up to its own east
+edge. The macros' supply pins join the grid from met4 and met5. Signals route on met1 to
 met4. The static drop limit is 3% of 1.8 V, 54 mV, at the typical corner.
 Sign-off adds the 6 mW estimate of each macro to its Liberty power (about
 4 mW at 75 MHz), so the grid is sized for about 130 mW, 72 mA per rail.

@@ -115,12 +115,15 @@ runs/cts-03-repeated-tree.rst (flow of commit a68e0af, RTL of commit
 |---|---|
 | `make test` | the landing checks, which `.ci/run` calls: model tests, sign-off's lock, design, bench and mutants, the flow to global placement with its checks, and the early sign-off |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/mpc/` and rerun only when its inputs' content changes |
+| `make OUTLINE=narrow floorplan` (or any later stage) | the same stages for the reduced outline under `build/mpc_narrow/`, laid out from the full outline's netlist (`build/mpc/synth.v`) |
 | `make bench` | sign-off's bench check alone |
 | `make early` | sign-off's early check of the constraints and taps on the placed database |
-| `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS |
-| `make eco` | repair on the routed database (written and tried, not yet in the chain to `make final`) |
-| `make signoff` | the flow to GDS from a clean checkout, the whole `signoff run`, then `make own-checks`; fails where one fails |
-| `make own-checks` | the project's own checks on the final layout: floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
+| `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS |
+| `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
+| `make eco` | repair on the routed database: slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, then antennas; `make final` builds from it |
+| `make signoff` | for each outline the flow to GDS from a clean checkout, the whole `signoff run` and `make own-checks`, then compare_pins.py on the two final DEFs; fails where one fails |
+| `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
+| `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
 | `make model` | the two Murphi models, outside CI (needs the Debian package rumur) |
 | `make picture`, `make picture-routed` | the placement picture and the routed picture above |
 
@@ -140,6 +143,8 @@ place.
   clocking, floorplan and the derivation of the main sizes.
 - [doc/interface.rst](doc/interface.rst): ports, registers, records, fit
   arithmetic and resets, as the bench verifies them.
+- [doc/integration.rst](doc/integration.rst): outlines, pins, budgets,
+  clocks, resets, scan, power and views, for the chip team.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   the run that covers each.
 - [runs/index.rst](runs/index.rst): the table of runs and a record of each.
