@@ -1,6 +1,7 @@
 # Repair on the routed database
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 source flow/stage_report.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/droute.odb constraints/mpc_func.sdc
@@ -14,8 +15,8 @@ set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_route -start_incremental
 
-# Read the parasitics extracted from the routed database
-read_spef $build_dir/droute.spef
+# Read the parasitics extracted from the routed database, one SPEF a corner
+read_corner_spefs $build_dir/droute
 report_stage routed
 
 # Record every cell and net, and lock the placed cells

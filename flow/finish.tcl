@@ -1,6 +1,7 @@
 # Fill and final views
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 source flow/stage_report.tcl
 source flow/clock_spread.tcl
 set ::clock_tree_built 1
@@ -39,9 +40,6 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_corners $build_dir/final
 report_stage final
 report_clock_spread final

@@ -54,11 +54,11 @@ PLACE_GLOBAL_FILES := flow/setup.tcl flow/place_global.tcl $(FLOW_SDC)
 PLACE_FILES := flow/setup.tcl flow/place.tcl $(FLOW_SDC)
 REPORT_FILES := flow/setup.tcl flow/report.tcl $(FLOW_SDC)
 SCAN_FILES := flow/setup.tcl flow/scan.tcl $(FLOW_SDC)
-CTS_FILES := flow/setup.tcl flow/cts.tcl flow/stage_report.tcl $(FLOW_SDC)
-GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/stage_report.tcl $(FLOW_SDC)
+CTS_FILES := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
+GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 DROUTE_FILES := flow/setup.tcl flow/droute.tcl flow/stage_report.tcl $(FLOW_SDC)
-ECO_FILES := flow/setup.tcl flow/eco.tcl flow/stage_report.tcl $(FLOW_SDC)
-FINAL_FILES := flow/setup.tcl flow/finish.tcl flow/stage_report.tcl flow/clock_spread.tcl $(FLOW_SDC)
+ECO_FILES := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/stage_report.tcl $(FLOW_SDC)
+FINAL_FILES := flow/setup.tcl flow/parasitics.tcl flow/finish.tcl flow/stage_report.tcl flow/clock_spread.tcl $(FLOW_SDC)
 
 # Print the settings lines of a stage, without comments
 settings_sections = awk -v want='^($(1))$$' 'previous == "" && /^\# / {keep = (substr($$0, 3) ~ want)} keep && !/^\#/ {print} {previous = $$0}' flow/settings.tcl
@@ -179,9 +179,11 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 	$(call run_logged,droute,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl)
 	@cat $(BUILD_DIR)/reports/droute_summary.txt
 
-# Repair on the routed database reads the SPEF that the detailed-route
-# stage extracted after saving its database.
+# Repair on the routed database reads a SPEF for each corner, extracted in
+# a session of its own, because extraction in the repair session corrupts
+# the wires that the router then patches (DRT-1010).
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
+	$(call run_logged,extract,$(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_logged,eco,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
 	@grep "^eco:" $(LOG_DIR)/eco.log
 
