@@ -110,6 +110,36 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
   global_connect
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
 }
+
+# Route the nets of the last violations afresh
+# A few shorts at the pins of new cells outlast the router's own rounds.
+# Both nets of each marker lose their wires and are routed again.
+proc violation_nets {} {
+  set drc_file [open $::build_dir/reports/eco_drc.rpt r]
+  set text [read $drc_file]
+  close $drc_file
+  set names {}
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    foreach source [split $sources " "] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+for {set round 1} {$round <= $eco_cleanup_rounds} {incr round} {
+  set names [violation_nets]
+  puts "eco: cleanup round $round, [llength $names] nets in router violations"
+  if {![llength $names]} break
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
+}
 tee -file $build_dir/reports/eco_antennas.rpt -quiet {check_antennas -verbose}
 
 # Stop on router violations

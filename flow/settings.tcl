@@ -187,10 +187,6 @@ set aclk_balance_limit 0.30
 # nominal rules.
 set setup_margin 0.1
 set hold_margin 0.1
-# Repair on the routed database aims under the limits by these fractions,
-# because sign-off extracts the slow corner with maximum RC.
-set eco_slew_margin 20
-set eco_cap_margin 20
 
 # Global route
 # Clock nets stay off met1 and met2, where the cells' pins crowd them.
@@ -207,8 +203,17 @@ set antenna_ratio_margin 10
 
 # Detailed route
 set droute_iterations 64
-# A patch among kept wires converges in a few rounds or not at all.
+
+# Repair on the routed database
+# Slew and capacitance are repaired under the limits by these percentages,
+# because the slow corner's maximum RC still moves a little from the flow's
+# extraction to sign-off's. A patch among kept wires converges in a few
+# rounds or not at all, and the nets of any violation left are then routed
+# afresh in a few more.
+set eco_slew_margin 20
+set eco_cap_margin 20
 set eco_droute_iterations 20
+set eco_cleanup_rounds 3
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
