@@ -31,7 +31,7 @@ step flow_to_global_place_and_floorplan_targets make ci-place THREADS=${THREADS:
 step early_signoff signoff run signoff/mpc.toml --early build/mpc/place_global.odb --out build/signoff/early
 
 # pin the reduced outline's floorplan and compare its pins with the full one's
-step narrow_floorplan_pins bash -c "make OUTLINE=narrow THREADS=${THREADS:-8} floorplan && python3 scripts/compare_pins.py build/mpc/floorplan.def build/mpc_narrow/floorplan.def"
+step narrow_floorplan_pins bash -c "make OUTLINE=narrow BUILD_DIR=build/mpc_narrow THREADS=${THREADS:-8} floorplan && python3 scripts/compare_pins.py build/mpc/floorplan.def build/mpc_narrow/floorplan.def"
 
 echo "== signoff bench (waiting)"
 if wait $signoff_pid && tail -n 1 build/ci/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'; then
