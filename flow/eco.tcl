@@ -47,7 +47,18 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Free the resized cells for legalization
+# A cell resized in place to a wider master overlaps its neighbour, and the
+# router then meets the two cells' pins as shorts that no round removes.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"
+      && [lindex [dict get $cells [$inst getName]] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 
 # Unlock and count the changes
 set added_cells 0
