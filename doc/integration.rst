@@ -11,10 +11,10 @@ and holds nine 512x32 SRAM macros. What each port and register does is
 given in the interface document, and how the block is built in the plan.
 
 Figures that depend on a layout run are kept in tables with a Run column.
-Clock tree 3 is the run record "Clock tree 3: repeaters and a balance on
-routed parasitics, to GDS" (full outline, RTL of commit 0e76e58, flow of
-commit a68e0af), the latest layout of the block. Refresh those tables when
-a later run is recorded.
+Pass 3 is the run record "Pass 3: both outlines through the routed-database
+repair to GDS" (both outlines, RTL of commit 0e76e58, flow of commit
+320bf01), the latest layout of the block. Refresh those tables when a later
+run is recorded.
 
 Outlines
 --------
@@ -347,20 +347,29 @@ The latest are these:
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Full outline
+     - Reduced outline
      - Run
    * - mean ``clk`` arrival at the registers, ss (sign-off)
-     - 6.024 ns
-     - Clock tree 3
+     - 5.658 ns
+     - 5.939 ns
+     - Pass 3
    * - mean ``aclk`` arrival at the registers, ss (sign-off)
-     - 6.294 ns
-     - Clock tree 3
-   * - ``clk`` register arrivals, ss (flow's extraction)
-     - 5.412 to 7.445 ns
-     - Clock tree 3
-   * - ``clk`` register arrivals, ff (flow's extraction)
-     - 2.095 to 3.210 ns
-     - Clock tree 3
+     - 5.654 ns
+     - 5.858 ns
+     - Pass 3
+   * - mean ``clk`` arrival at the registers, ff (sign-off)
+     - 2.078 ns
+     - not recorded
+     - Pass 3
+   * - ``clk`` register arrivals, ss (flow's final report)
+     - 5.275 to 6.653 ns
+     - 5.507 to 6.484 ns
+     - Pass 3
+   * - ``clk`` register arrivals, ff (flow's final report)
+     - 1.939 to 2.367 ns
+     - 2.037 to 2.359 ns
+     - Pass 3
 
 Because the budgets count from an arrival some 6 ns after the pin at ss,
 the chip registers that drive and take these ports should be clocked at
@@ -475,7 +484,7 @@ To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``aresetn`` high, run both clocks at 25 MHz in phase, and shift all eight
 chains together for at least as many cycles as the longest chain.
 scripts/scan_shift.py does this in simulation on the final netlist, and it
-passes on clock tree 3.
+passes on both outlines of pass 3.
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +496,14 @@ passes on clock tree 3.
    * - 0 to 6
      - ``clk``
      - 1,061 to 1,062 each, 7,430 in all
-     - Clock tree 1 (scan of placement 2, which clock tree 3 also used)
+     - Pass 3 (scan_shift.py on the final netlist)
    * - 7
      - ``aclk``
      - 151
-     - Clock tree 1 (scan of placement 2, which clock tree 3 also used)
+     - Pass 3 (scan_shift.py on the final netlist)
 
-The run record "Clock tree 1: scan chains and the first tree" gives these
-counts. To read them from the netlist that you receive, run
+scan_shift.py printed these counts on the full outline's final netlist
+(1,061 or 1,062 flops in chains 0 to 6, 151 in chain 7). To read them from the netlist that you receive, run
 ``python3 scripts/scan_shift.py build/mpc/views/mpc.v``, which traces every
 chain before it simulates and prints a line
 ``scan_shift: PASS chain k: N flops, scan_in[k] to scan_out[k]`` for each.
@@ -528,16 +537,16 @@ the chip's grid down to those pins can take the rest of the limit.
      - Value
      - Run
    * - power, functional mode, bench workload, typical corner
-     - 137.4 mW
-     - Clock tree 3
+     - 136.0 mW (full), 137.5 mW (reduced)
+     - Pass 3
    * - static IR drop, supplies ideal at the met5 pins
-     - 0.05%
-     - Clock tree 3
+     - 0.05%, 0.91 mV (both outlines)
+     - Pass 3
 
 The power is sign-off's, from the bench's workload run
 (``test=workload``) on the final netlist with extracted parasitics.
 Sign-off adds an estimate of 6 mW for each of the nine macros to their
-Liberty power (the plan, Power grid). At 1.8 V, 137.4 mW is about 76 mA per
+Liberty power (the plan, Power grid). At 1.8 V, 137.5 mW is about 76 mA per
 rail.
 
 Hand-off views
@@ -651,27 +660,27 @@ layout and the items that are still open there.
      - Figure
      - Run
    * - setup WNS, func, ss / tt / ff
-     - +0.161 / +1.456 / +1.965 ns
-     - Clock tree 3
-   * - hold on scan-shift paths in the fit engine
-     - -1.623 ns at ss, -0.625 ns at ff
-     - Clock tree 3
-   * - shift mode, ``rst_n`` to the AXI readies through the test-mode reset
-       bypass
-     - -5.908 ns at ss, awaiting a constraint decision
-     - Clock tree 3
+     - full -0.203 / +1.267 / +1.885 ns, reduced -2.036 / +0.300 / +1.326 ns
+     - Pass 3
+   * - hold WNS at ff, both modes
+     - full +0.033 ns, reduced +0.071 ns
+     - Pass 3
+   * - port registers from the mean clock arrival at ss
+     - full 0.99 ns on 16 registers against 0.5, reduced passes
+     - Pass 3
    * - clock-pin slew at tt
-     - 1,699 ps against 150 ps on 872 pins
-     - Clock tree 3
+     - full 519 ps on 310 pins, reduced 553 ps on 320 pins, against 150 ps
+     - Pass 3
    * - pins over the 1.0 ns slew limit at ss
-     - 1,043
-     - Clock tree 3
-   * - nets over the antenna rule after detailed route
-     - 84
-     - Clock tree 3
+     - full 363, reduced 567
+     - Pass 3
+   * - nets over the antenna rule
+     - full 0, reduced 1
+     - Pass 3
    * - ``clk`` register spread (scripts/check_clocks.py)
-     - 2.03 ns at ss against 1.0, 1.12 ns at ff against 0.4
-     - Clock tree 3
+     - full 1.378 ns at ss against 1.0 and 0.428 ns at ff against 0.4, reduced
+       passes; SRAM clock pins up to 0.3 ns ahead of their bank in both
+     - Pass 3
 
 What was not run
 ----------------
@@ -679,12 +688,7 @@ What was not run
 - No chip-level timing was run with these views, and the block has not been
   timed flat inside a chip.
 - No run record covers ``make views`` yet.
-- The reduced outline has no run record yet, so no figure on this page is
-  its own.
-- Density DRC was not checked, and LVS treats the SRAMs as black boxes
-  (the run record of pass 1).
-- Repair on the routed database and antenna repair after detailed routing
-  were not run.
+- Density DRC was not checked, and LVS treats the SRAMs as black boxes.
 - Only static IR drop was analysed, with the supply ideal at the met5 pins.
   No chip grid and no dynamic drop were analysed.
 - Only the two modes are constrained. No SDC covers a capture cycle with

@@ -80,3 +80,30 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4737
+   * - :doc:`place-03-fit-band`
+     - 0e76e58 (flow of commit 14d2763)
+     - global route
+     - -0.238 (scan_out[4] budget)
+     - -0.296
+     - +0.048
+     - 0
+     - not run
+     - not measured
+   * - :doc:`pass-03-both-outlines`, full outline
+     - 0e76e58 (flow of commit 320bf01)
+     - GDS and whole sign-off run
+     - -0.203 (sign-off, scan_out[4] budget)
+     - -0.20
+     - +0.033 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4684
+   * - :doc:`pass-03-both-outlines`, reduced outline
+     - 0e76e58 (flow of commit 320bf01)
+     - GDS and whole sign-off run
+     - -2.036 (sign-off, scan_in[2])
+     - -2.18
+     - +0.071 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4757

@@ -12,72 +12,72 @@ memory).
 
 ![Routed mpc](doc/images/mpc_routed.png)
 
-The picture is the routed block of
-[runs/cts-03-repeated-tree.rst](runs/cts-03-repeated-tree.rst), drawn on
+The picture is the routed full outline of
+[runs/pass-03-both-outlines.rst](runs/pass-03-both-outlines.rst), drawn on
 met2 (red), met3 (green) and met4 (blue) with the SRAM macros in red. The
-met4 supply straps give the even vertical lines. It is made by
+fit engine fills the band at the top left, west of the shape memory, and
+the met4 supply straps give the even vertical lines. It is made by
 `make picture-routed`, and `make picture` draws the placement by unit
 (doc/images/mpc_place.png).
 
 ## Status
 
-The design is not signed off. The full outline has been taken twice to a
-routed GDS and judged by a whole `signoff run` in both modes at every
-corner. Layout figures come from the flow of commit a68e0af on the RTL of
-commit 0e76e58, in [runs/cts-03-repeated-tree.rst](runs/cts-03-repeated-tree.rst);
-the first pass is [runs/pass-01-full-outline.rst](runs/pass-01-full-outline.rst).
+The design is not signed off, and release 1.0 has not been made. Both
+outlines were taken from the frozen netlist to a routed GDS and judged by a
+whole `signoff run --record` in both modes at every corner. Every layout
+figure below comes from the flow of commit 320bf01 on the RTL of commit
+0e76e58, in [runs/pass-03-both-outlines.rst](runs/pass-03-both-outlines.rst);
+the earlier passes are listed in [runs/index.rst](runs/index.rst).
 
-**RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). Both passes
-ran from its netlist, and neither called for an RTL change. From here on,
-an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message. Coverage (90% of lines and branches) and the
-mutants run in CI beside the bench.
+**RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
+called for an RTL change. An RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
 
 Closed:
 
 - specification, reference model (33 tests), case files and two Murphi
   models, each model shown to catch every planted fault;
-- RTL of every unit, frozen as above;
-- the self-checking bench: all 12 runs pass under sign-off (23 s of
-  simulation), coverage 99.5% of lines and 98.9% of branches, and 28 of 30
-  mutants caught (20 of 20 in control logic);
-- on the routed block, sign-off passes design, size, structure, sdc,
-  equiv, rtl, gatesim, crossings, placement, macros, grid, routing (0
-  router violations), power (137.4 mW), ir (0.05%), drc (0 violations),
-  lvs, corners, parasitics, constrained, exceptions and goals;
-- setup at every corner in the functional mode (+0.161 ns at
-  ss_100C_1v60) and port skew;
-- own checks on the final layout: floorplan, pins and chains
-  (check_floorplan.py), the scan shift through all eight chains
-  (scan_shift.py) and the four-state simulation after reset
-  (reset_xcheck.py);
-- the outline derived from the measured areas (doc/plan.rst, Outline): the
-  current core holds 42.3%, and the reduced outline would hold 48.3%.
+- the self-checking bench: all 12 runs pass under sign-off, coverage over
+  90% of lines and branches, and 28 of 30 mutants caught (20 of 20 in
+  control logic); the two survivors are proved to change no port under
+  the specification's reset rule (`make formal`, abc pdr, with controls
+  that must fail; the proofs cover the blocks around each mutant with every
+  other input free and `scan_en` at 0, not the whole netlist);
+- in both outlines sign-off passes design, size, structure, equiv, rtl,
+  bench, coverage, mutants, gatesim, crossings, placement, macros, grid,
+  routing (0 router violations), power, ir (0.05%), drc (0), lvs, corners,
+  parasitics, sdc, constrained, exceptions and goals (both die-area goals);
+  the full outline passes antenna too, and the reduced outline's frozen
+  check holds its ports, pins and pin order to the full outline's;
+- hold at every corner in both modes, in both outlines (+0.033 ns and
+  +0.071 ns at ff), after the repair on the routed database;
+- in shift mode the resets are held high by case analysis, as the scan
+  shift does, so the path from `rst_n` to the AXI readies is no longer
+  timed against the port budget;
+- own checks: check_floorplan.py, scan_shift.py (all eight chains) and
+  reset_xcheck.py pass on both outlines, and compare_pins.py finds every
+  west, north and south pin identical and no east pin.
 
-Open (each in signoff/pending):
+Open (each in signoff/pending with its figure and cause):
 
-- hold on scan-shift paths inside the fit engine, -1.623 ns at ss and
-  -0.625 ns at ff: the gated `bin_word` trees arrive late, and the repair
-  stage on the routed database (flow/eco.tcl) is written but not in the
-  chain, because its reroute did not converge in time;
-- in shift mode, the path from `rst_n` to the AXI readies through the
-  test-mode reset bypass misses by 5.908 ns at ss, where the reset's
-  maximum delay meets the port's output budget; it needs a constraint
-  decision;
-- clock-pin slew at tt (1,699 ps against 150), 1,043 slew and 9
-  capacitance items, and 84 antenna nets (no antenna repair after detailed
-  routing yet);
-- check_clocks.py: `clk` registers spread 2.03 ns at ss and 1.12 ns at ff
-  against 1.0 and 0.4;
-- runs/signoff.csv holds the figures of the first pass;
-- the reduced outline has not been built;
+- full outline: the functional `scan_out[4]` budget misses by 0.203 ns and
+  16 port registers stand 0.99 ns from the mean clock arrival at ss (limit
+  0.5 ns), all on one late leaf;
+- reduced outline: setup -2.036 ns at ss from `scan_in[2]`, through a wire
+  buffer loaded by 13 antenna diodes, and one antenna net into an SRAM
+  input;
+- both: clock-pin slew at tt up to 519 and 553 ps against 150 ps (310 and
+  320 of 7,581 pins, against 872 pins at 1,699 ps before), slew over 1.0 ns
+  on 363 and 567 pins and capacitance on 42 and 38, most of them nets that
+  the antenna rounds loaded after the repair's own slew repair;
+- check_clocks.py: the full outline's `clk` registers spread 1.378 ns at
+  ss and 0.428 ns at ff (limits 1.0 and 0.4), and in both outlines SRAM
+  clock pins arrive up to 0.3 ns before their bank's earliest register;
 - the four-state simulation runs on netlists only, because Icarus 13
   cannot elaborate rtl/mpc_fit_engine.sv (an unpacked array assigned by
   generate index and read in another generate block);
-- two mutants survive: the record event register of the register file left
-  without reset, and the scheduler's start condition without the held
-  record term. Both look equivalent at the ports, which has not been
-  proved.
+- `make views` builds and checks the hand-off views of either outline; no
+  chip-level timing with them has been run.
 
 The block is flat, so there is no hierarchy to time flat. The SDCs set no
 slew limit on clock paths, so no clock-slew script is needed; sign-off's
@@ -86,28 +86,35 @@ clocks check reads the clock-pin slew at tt, and its electrical check the
 
 ## Targets
 
-Layout figures are sign-off's on the routed block of
-runs/cts-03-repeated-tree.rst (flow of commit a68e0af, RTL of commit
-0e76e58). Paths that touch the SRAMs rest on their typical-only Liberty.
+Layout figures are sign-off's on the routed databases of
+runs/pass-03-both-outlines.rst (flow of commit 320bf01, RTL of commit
+0e76e58). Paths and power that touch the SRAMs rest on their typical-only
+Liberty and are estimates.
 
-| Target (statement of work) | Measured | Where |
+| Target (statement of work) | Full outline | Reduced outline |
 |---|---|---|
-| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | setup WNS +0.161 ns at ss, +1.456 at tt, +1.965 at ff (func) | runs/cts-03-repeated-tree.rst |
-| hold, 50 ps uncertainty, at every corner | missed: -1.623 ns at ss, -0.999 at tt, -0.625 at ff, on scan-shift paths | runs/cts-03-repeated-tree.rst |
-| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous with `clk`; `aclk` mean 0.27 ns after `clk` at ss | runs/cts-03-repeated-tree.rst |
-| modes func and scan shift at 25 MHz | two SDCs, sdc and constrained checks pass; shift-mode `rst_n` to AXI readies misses by 5.908 ns | runs/cts-03-repeated-tree.rst |
-| full scan, clock gating throughout | 7,581 scan flops in eight chains, flushed by scan_shift.py on the final netlist; 217 clock gates | runs/cts-03-repeated-tree.rst |
-| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | set by at_mean_arrival; port skew 0.743 ns passes | runs/cts-03-repeated-tree.rst |
-| outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um (1.300), 42.3% | doc/plan.rst, Outline |
-| west, north, south pin rules, no east pins | check_floorplan.py passes on final.def | runs/cts-03-repeated-tree.rst |
-| signal routing met1 to met4, met5 for supply | 2.96 m on met1 to met4, 0 router violations, DRC 0, LVS clean | runs/cts-03-repeated-tree.rst |
-| static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) with supplies at the met5 pins; power 137.4 mW, SRAMs 91.6 mW | runs/cts-03-repeated-tree.rst |
-| eight bin updates per cycle | 8.00 (bench_bin_updates_per_cycle) | sign-off bench, test=workload |
-| one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (fit_cycles), `FIT_BINS` = 1 | sign-off bench, test=workload |
-| all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | sign-off bench, test=workload |
-| about 38,000 cells | 36,933 synthesized, 35,457 logic cells, 47,527 placed with taps and diodes | runs/cts-03-repeated-tree.rst |
-| reduced outline at 48%, same pins | derived (48.3% of the current core), not built | doc/plan.rst, Outline |
-| sign-off | not signed off: SIGNOFF FAIL in the run, whose pending list still held rows from before routing; every failing item is now in signoff/pending | signoff/pending |
+| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | missed by 0.203 ns at ss on the `scan_out[4]` budget (register paths +0.224); +1.267 at tt, +1.885 at ff | missed by 2.036 ns at ss from `scan_in[2]`; +0.300 at tt, +1.326 at ff |
+| hold, 50 ps uncertainty, at every corner | met: +0.316 ss, +0.106 tt, +0.033 ff, both modes | met: +0.386 ss, +0.160 tt, +0.071 ff, both modes |
+| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 4 ps before `clk` at ss | timed as synchronous; `aclk` mean 81 ps before `clk` at ss |
+| modes func and scan shift at 25 MHz | two SDCs; sdc, constrained and exceptions pass | the same SDCs; the same checks pass |
+| full scan, clock gating throughout | 7,581 scan flops in eight chains, flushed by scan_shift.py; 217 clock gates | the same, flushed by scan_shift.py |
+| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | set by at_mean_arrival; port registers 0.99 ns from the mean (limit 0.5) | set by at_mean_arrival; port registers within 0.42 ns, passes |
+| outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um, 42.2%, die 7,469,702 um2 (goal 7,448,000 to 7,598,000) | core 2,081.04 x 3,092.64 um, 48.1%, die 6,544,226 um2 (goal 6,525,000 to 6,657,000) |
+| west, north, south pin rules, no east pins; same pins in both outlines | check_floorplan.py passes | check_floorplan.py and compare_pins.py pass |
+| signal routing met1 to met4, met5 for supply | 2.99 m, DRC 0, LVS clean, no antenna net | 3.04 m, DRC 0, LVS clean, one antenna net |
+| static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 136.0 mW | 0.05% (0.91 mV) at 137.5 mW |
+| eight bin updates per cycle | 8.00 (bench_bin_updates_per_cycle) | same netlist |
+| one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (bench_fit_cycles), `FIT_BINS` = 1 | same netlist |
+| all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | same netlist |
+| about 38,000 cells | 36,933 synthesized, 48,537 placed with taps and diodes | 36,933 synthesized, 49,408 placed |
+| sign-off | not signed off: SIGNOFF FAIL, open on slack, clocks and electrical | not signed off: SIGNOFF FAIL on slack, clocks, electrical and antenna |
+
+## Release
+
+Release 1.0 has not been made. It needs both outlines to pass sign-off
+from one `make signoff` on a clean checkout, then `signoff run --release`
+on each configuration; neither outline passes yet, and no class has had
+three attempts.
 
 ## Using the repository
 
@@ -125,6 +132,7 @@ runs/cts-03-repeated-tree.rst (flow of commit a68e0af, RTL of commit
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
 | `make model` | the two Murphi models, outside CI (needs the Debian package rumur) |
+| `make formal` | the proofs that the two surviving mutants change no port, with their controls, outside CI |
 | `make picture`, `make picture-routed` | the placement picture and the routed picture above |
 
 `build/` may be a link to a cache folder. Nothing in it is committed, and
@@ -133,7 +141,7 @@ every result is rebuilt from the committed files.
 Tools that the project needs: the machine's `signoff` command (the
 project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout's Python module, Python 3 with pytest, rumur for
-`make model`, and the sky130A PDK with its SRAM macros and the
+`make model`, SymbiYosys with ABC for `make formal`, and the sky130A PDK with its SRAM macros and the
 OpenROAD-flow-scripts sky130hd platform files, which the flow reads in
 place.
 
