@@ -687,7 +687,9 @@ What was not run
 
 - No chip-level timing was run with these views, and the block has not been
   timed flat inside a chip.
-- No run record covers ``make views`` yet.
+- The views of both outlines were built and read back once, in the run
+  record "Views 1: hand-off views of both outlines"; nothing more was done
+  with them.
 - Density DRC was not checked, and LVS treats the SRAMs as black boxes.
 - Only static IR drop was analysed, with the supply ideal at the met5 pins.
   No chip grid and no dynamic drop were analysed.

@@ -107,3 +107,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4757
+   * - :doc:`views-01-both-outlines`
+     - 0e76e58 (flow of commit 320bf01)
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
