@@ -34,6 +34,13 @@ latency in each model does, through the SRAM clock pins.
      - 4.026 ns
      - 2.629 ns
 
+The sessions that write the models time the block without the ports'
+driving cell, so their own hold figures differ from sign-off's: the full
+outline read -0.072, -0.006 and -0.057 ns of hold at ff, ss and tt, the
+reduced one +0.008, +0.098 and +0.057 ns, on input paths whose ports now
+switch in zero time. Sign-off, with the buf_4 driver, passes hold on both.
+These paths were not traced further.
+
 Each corner took about 47 s. The models carry neither the SDC's derates nor
 the 10% SRAM derate, which the parent must apply. No chip-level timing was
 run with these views.
