@@ -107,7 +107,7 @@ Liberty and are estimates.
 | one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (bench_fit_cycles), `FIT_BINS` = 1 | same netlist |
 | all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | same netlist |
 | about 38,000 cells | 36,933 synthesized, 48,537 placed with taps and diodes | 36,933 synthesized, 49,408 placed |
-| sign-off | not signed off: SIGNOFF FAIL, open on slack, clocks and electrical | not signed off: SIGNOFF FAIL on slack, clocks, electrical and antenna |
+| sign-off | not signed off: SIGNOFF FAIL in the recorded run, whose pending list still held rows of clock tree 3; with the present list an `--only slack,clocks,electrical,antenna` run ends OPEN on slack, clocks and electrical | not signed off: SIGNOFF FAIL in the recorded run (no rows yet); with the present list the same `--only` run ends OPEN on slack, clocks, electrical and antenna |
 
 ## Release
 
