@@ -464,6 +464,17 @@ route, every tree net that runs on met1 or met2 and how far.
 scripts/check_clocks.py holds the final layout to the spread and balance
 figures above, and to these insertion limits at the two corners.
 
+The trees are balanced on estimated wires, and detailed routing moves some
+branches by up to 0.5 ns. The repair on the routed database therefore mends
+the leaves on the extracted wires before it repairs timing. An ungated leaf
+whose registers arrive more than 0.3 ns after the mean at ss is hung higher
+in the tree, or the delay cell above it is swapped for a shorter one. A
+leaf buffer whose registers all lie more than 200 um from it is moved to
+their centre, so that the long wire feeds one buffer pin instead of the
+register pins. An SRAM clock pin that arrives before the earliest register
+of its bank gets the shortest delay cell that covers the lead. The repair
+runs twice, each time on the wires that the pass before it extracted.
+
 Floorplan
 ---------
 

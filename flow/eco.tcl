@@ -3,8 +3,13 @@
 source flow/setup.tcl
 source flow/parasitics.tcl
 source flow/stage_report.tcl
+source flow/clock_balance.tcl
+source flow/eco_clock.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/droute.odb constraints/mpc_func.sdc
+# Each pass reads the database and SPEFs of the stage before it
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "droute"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+load_stage $build_dir/$eco_input.odb constraints/mpc_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -15,9 +20,14 @@ set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_route -start_incremental
 
-# Read the parasitics extracted from the routed database, one SPEF a corner
-read_corner_spefs $build_dir/droute
-report_stage routed
+# Estimate every net from placement, then read the extracted parasitics
+# Without the estimate, nets that the repair makes or splits fall back on
+# wire-load models (EST-0027), which give them no wire at all, and the
+# repair hung 600 um wires on clkbuf_1 cells. The SPEFs then replace the
+# estimate on every routed net.
+estimate_parasitics -placement
+read_corner_spefs $build_dir/$eco_input
+report_stage ${eco_input}_routed
 
 # Record every cell and net, and lock the placed cells
 # Only new and resized cells may then move in legalization.
@@ -26,107 +36,148 @@ proc net_pins {net} {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets [$net getName] [net_pins $net]
-}
-
-# Repair slew and capacitance, then setup, then hold with the scan enable free
-# The slew margin covers the step from the flow's nominal extraction to the
-# slow corner's maximum RC at sign-off.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_case_analysis 0 [get_ports scan_en]
-
-# Free the resized cells for legalization
-# A cell resized in place to a wider master overlaps its neighbour, and the
-# router then meets the two cells' pins as shorts that no round removes.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"
-      && [lindex [dict get $cells [$inst getName]] 1] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-check_placement -verbose
-
-# Unlock and count the changes
-set added_cells 0
-set moved_cells 0
-set resized_cells 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    incr added_cells
-  } else {
-    lassign [dict get $cells $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-    incr [expr {$location eq [$inst getLocation] ? "resized_cells" : "moved_cells"}]
-  }
-}
-
-# Drop the wires of every net whose pins changed or moved
-# Only those nets are then routed again among the kept wires.
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-    lappend changed_nets $net
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict get $cells [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend changed_nets $net
-      break
+proc record_design {} {
+  set ::cells {}
+  foreach inst [$::block getInsts] {
+    dict set ::cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-puts "eco: $added_cells cells added, $moved_cells moved, $resized_cells resized, [llength $changed_nets] nets changed"
-foreach net $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set ::nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::nets [$net getName] [net_pins $net]
   }
 }
-global_route -end_incremental
-global_connect
 
-# Route the changed nets among the kept wires
-# The rounds are capped, so a patch that does not converge ends the stage
-# with its violations in the report instead of running on.
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
+# Legalize a repair and route the nets that it changed among the kept wires
+# A cell resized in place to a wider master overlaps its neighbour, and the
+# router then meets the two cells' pins as shorts that no round removes, so
+# resized cells are freed for legalization. Only the nets whose pins changed
+# or moved lose their wires. The rounds are capped, so a patch that does not
+# converge ends the stage with its violations in the report.
+proc route_changes {label} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"
+        && [lindex [dict get $::cells [$inst getName]] 1] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+
+  set added_cells 0
+  set moved_cells 0
+  set resized_cells 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    if {![dict exists $::cells $name]} {
+      incr added_cells
+    } else {
+      lassign [dict get $::cells $name] location master
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+      incr [expr {$location eq [$inst getLocation] ? "resized_cells" : "moved_cells"}]
+    }
+  }
+
+  set changed_nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::nets $name] || [dict get $::nets $name] ne [net_pins $net]} {
+      lappend changed_nets $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict get $::cells [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend changed_nets $net
+        break
+      }
+    }
+  }
+  puts "eco: $label, $added_cells cells added, $moved_cells moved, $resized_cells resized, [llength $changed_nets] nets changed"
+  foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::build_dir/reports/${::eco_output}_drc.rpt -droute_end_iter $::eco_droute_iterations -verbose 1
+}
 
 # Repair antennas on the detailed wires
 # Each round adds diodes to the nets over the rule and routes them again.
-for {set round 1} {$round <= $antenna_iterations} {incr round} {
-  set antenna_nets [check_antennas]
-  puts "eco: antenna round $round, $antenna_nets nets over the rule"
-  if {!$antenna_nets} break
-  repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-  global_connect
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
+proc antenna_rounds {label} {
+  for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
+    set antenna_nets [check_antennas]
+    puts "eco: $label, antenna round $round, $antenna_nets nets over the rule"
+    if {!$antenna_nets} break
+    repair_antennas $::diode_cell -ratio_margin $::antenna_ratio_margin
+    global_connect
+    detailed_route -output_drc $::build_dir/reports/${::eco_output}_drc.rpt -droute_end_iter $::eco_droute_iterations -verbose 1
+  }
 }
+
+# Record the routed design
+record_design
+
+# Mend the clock leaves on the extracted wires
+# Detailed routing left one ungated leaf 1.0 ns after the mean at sign-off,
+# 0.45 ns more than the global route's estimate, tree buffers far from some
+# of their loads, and SRAM clock pins up to 0.3 ns ahead of their bank's
+# registers.
+hang_late_leaves
+gather_leaves
+copy_for_far_loads
+delay_early_srams
+
+# Buffer the SRAM outputs over their capacitance limit
+# A bank's read register 35 um from its macro still loaded the output with
+# 37 fF against its limit of 27.6 fF where the route detoured, and
+# repair_design leaves macro outputs alone. Each SRAM output over the limit
+# gets a buffer at its pin.
+set report $build_dir/reports/${eco_output}_sram_caps.rpt
+tee -file $report -quiet {report_check_types -max_capacitance -violators}
+set report_file [open $report r]
+set sram_pins [regexp -all -inline -line {^\S+u_macro/dout\S+} [read $report_file]]
+close $report_file
+set sram_buffers 0
+foreach pin_name [lsort -unique $sram_pins] {
+  lassign [split $pin_name /] inst_name mterm_name
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $mterm_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_nets -of_objects [get_pins [$iterm getName /]]] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name eco_sram_output_$sram_buffers -net_name eco_sram_output_net_$sram_buffers
+  incr sram_buffers
+}
+puts "eco: $sram_buffers SRAM outputs buffered at their pins"
+
+# Repair slew and capacitance, then setup, then hold, with the scan enable free
+# The slew margin covers the step from the flow's nominal extraction to the
+# slow corner's maximum RC at sign-off. Under case analysis the scan enable's
+# own nets carry no slew, and sign-off found 1.7 ns on them.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+route_changes "$eco_output repair"
+antenna_rounds "$eco_output repair"
+
 
 # Route the nets of the last violations afresh
 # A few shorts at the pins of new cells outlast the router's own rounds.
 # Both nets of each marker lose their wires and are routed again.
 proc violation_nets {} {
-  set drc_file [open $::build_dir/reports/eco_drc.rpt r]
+  set drc_file [open $::build_dir/reports/${::eco_output}_drc.rpt r]
   set text [read $drc_file]
   close $drc_file
   set names {}
@@ -149,19 +200,19 @@ for {set round 1} {$round <= $eco_cleanup_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
+  detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
 }
-tee -file $build_dir/reports/eco_antennas.rpt -quiet {check_antennas -verbose}
+tee -file $build_dir/reports/${eco_output}_antennas.rpt -quiet {check_antennas -verbose}
 
 # Stop on router violations
-set drc_file [open $build_dir/reports/eco_drc.rpt r]
+set drc_file [open $build_dir/reports/${eco_output}_drc.rpt r]
 set violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
 puts "eco: $violations router violations"
 
 # Save before extraction, which drops the router's patches
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
 if {$violations} {
   error "eco: $violations router violations left after $eco_droute_iterations rounds"
 }

@@ -2,5 +2,6 @@
 
 source flow/setup.tcl
 source flow/parasitics.tcl
-read_db $build_dir/droute.odb
-extract_corners $build_dir/droute
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "droute"}]
+read_db $build_dir/$stage.odb
+extract_corners $build_dir/$stage

@@ -57,7 +57,7 @@ SCAN_FILES := flow/setup.tcl flow/scan.tcl $(FLOW_SDC)
 CTS_FILES := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 DROUTE_FILES := flow/setup.tcl flow/droute.tcl flow/stage_report.tcl $(FLOW_SDC)
-ECO_FILES := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/stage_report.tcl $(FLOW_SDC)
+ECO_FILES := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 FINAL_FILES := flow/setup.tcl flow/parasitics.tcl flow/finish.tcl flow/stage_report.tcl flow/clock_spread.tcl $(FLOW_SDC)
 
 # Print the settings lines of a stage, without comments
@@ -181,10 +181,17 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 
 # Repair on the routed database reads a SPEF for each corner, extracted in
 # a session of its own, because extraction in the repair session corrupts
-# the wires that the router then patches (DRT-1010).
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
-	$(call run_logged,extract,$(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
+# the wires that the router then patches (DRT-1010). A second pass repairs
+# again on the extracted wires of the first, whose antenna diodes and
+# reroutes load some nets after its own repair.
+$(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
+	$(call run_logged,extract_droute,env EXTRACT_STAGE=droute $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_logged,eco1,env THREADS=$(ECO_THREADS) ECO_INPUT=droute ECO_OUTPUT=eco1 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
+	@grep "^eco:" $(LOG_DIR)/eco1.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco1.odb
+	$(call run_logged,extract_eco1,env EXTRACT_STAGE=eco1 $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_logged,eco,env THREADS=$(ECO_THREADS) ECO_INPUT=eco1 ECO_OUTPUT=eco $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
 	@grep "^eco:" $(LOG_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.md5

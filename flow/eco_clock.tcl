@@ -1,0 +1,259 @@
+# Clock leaf repair on the routed database
+
+# Find the tree net above a leaf buffer where its registers would be on time
+# A net is judged by the arrival at its driver's output, which leaves out the
+# wire to the leaf, and may bring the leaf up to eco_leaf_overshoot early.
+proc eco_higher_net {leaf_input late} {
+  set wanted [expr {[arrival [$leaf_input getName /]] - $late - $::eco_leaf_overshoot}]
+  set net [$leaf_input getNet]
+  set best ""
+  while {[set driver [net_driver $net]] ne ""} {
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set upper [net_driver $net]
+    if {$upper eq "" || [string match $::clock_gate_pattern [[$upper getMaster] getName]]} break
+    if {[arrival [$upper getName]/X] < $wanted} break
+    set best $net
+  }
+  return $best
+}
+
+# Swap the delay cell above a late leaf for a shorter one
+# A leaf behind a delay cell cannot be hung higher without losing the whole
+# delay, so the cell gives up about the lateness instead.
+proc shorten_delay {leaf net late} {
+  set cell [net_driver [[$leaf findITerm A] getNet]]
+  set master [expr {$cell eq "" ? "" : [[$cell getMaster] getName]}]
+  if {![dict exists $::clock_delay_cells $master]} {
+    puts "eco: [$net getName] [format %.3f $late] ns late, no net above fits"
+    return
+  }
+  set wanted [expr {[dict get $::clock_delay_cells $master] - $late}]
+  set best ""
+  foreach {candidate delay} $::clock_delay_cells {
+    if {$delay <= $wanted + $::clock_balance_tolerance} {
+      set best $candidate
+      break
+    }
+  }
+  if {$best eq "" || $best eq $master} {
+    puts "eco: [$net getName] [format %.3f $late] ns late, no shorter delay cell fits"
+    return
+  }
+  replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$best] 0]
+  puts "eco: [$net getName] [format %.3f $late] ns late, [$cell getName] now $best"
+}
+
+# Hang the leaves of late ungated registers higher in the tree
+# Ungated port registers are held within 0.5 ns of the mean arrival, and the
+# extracted wires show branches that the global route's estimate put on time.
+proc hang_late_leaves {} {
+  set mean [mean_clock_arrival clk $::report_corner]
+  set groups {}
+  dict for {gate entries} [gate_latencies] {
+    if {$gate ne ""} continue
+    foreach entry $entries {
+      dict lappend groups [[lindex $entry 0] getNet] $entry
+    }
+  }
+  dict for {net group} $groups {
+    set late [expr {[mean_latency $group] - $mean}]
+    if {$late < $::eco_late_leaf} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch $::cts_buffers [[$driver getMaster] getName]] < 0} continue
+    set higher [eco_higher_net [$driver findITerm A] $late]
+    if {$higher eq ""} {
+      shorten_delay $driver $net $late
+      continue
+    }
+    set input [get_pins [[$driver findITerm A] getName /]]
+    disconnect_pin [get_nets -of_objects $input] $input
+    connect_pin [get_nets -of_objects [get_pins [[net_driver $higher] getName]/X]] $input
+    puts "eco: [$net getName] [format %.3f $late] ns late, hung on [$higher getName]"
+  }
+}
+
+# Bring each leaf buffer to its registers
+# The tree builder places a leaf buffer at a branch point of its tree, which
+# left some 500 um from their registers, such as the fit engine's load
+# registers on a bank's read clock, at 0.36 ns of slew at tt. A leaf whose
+# registers all lie further than eco_leaf_reach from it, and within that
+# distance of their centre, moves to the centre, so that its input wire
+# takes the length instead.
+proc gather_leaves {} {
+  set reach [ord::microns_to_dbu $::eco_leaf_reach]
+  set moved 0
+  foreach leaf [$::block getInsts] {
+    if {[lsearch $::cts_buffers [[$leaf getMaster] getName]] < 0} continue
+    set leaf_net [[$leaf findITerm X] getNet]
+    if {$leaf_net eq "NULL"} continue
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set loads {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {![llength $loads]} continue
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [[$leaf findITerm X] getAvgXY] found driver_x driver_y
+    set nearest ""
+    set spread 0
+    foreach load $loads {
+      lassign $load x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+      set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    if {$nearest <= $reach || $spread > $reach} continue
+    $leaf setPlacementStatus PLACED
+    $leaf setLocation $centre_x $centre_y
+    incr moved
+  }
+  puts "eco: $moved leaf buffers moved to their registers"
+}
+
+# Delay the SRAM clock pins that lead their module's registers
+# The clock stage balanced each pin to the mean on derated arrivals, which
+# put some up to 0.3 ns ahead of their bank's earliest register. Each such
+# pin's driver gets the shortest delay cell that covers the lead.
+proc delay_early_srams {} {
+  # Estimate and read the parasitics again
+  # The edits above leave nets that a repair command refuses (EST-0104).
+  # Nets that they changed keep their extracted wires until the next pass.
+  estimate_parasitics -placement
+  read_corner_spefs $::build_dir/$::eco_input
+
+  set registers {}
+  dict for {gate group} [gate_latencies] {
+    foreach entry $group {
+      lassign $entry iterm latency
+      lappend registers [list [string map {\\ {}} [[$iterm getInst] getName]] $latency]
+    }
+  }
+  set count 0
+  foreach entry [sram_clock_entries] {
+    lassign $entry driver_input pin_name
+    set plain [string map {\\ {}} $pin_name]
+    set owner [string range $plain 0 [string first .u_sram $plain]]
+    set earliest ""
+    foreach register $registers {
+      lassign $register name latency
+      if {[string first $owner $name] == 0 && ($earliest eq "" || $latency < $earliest)} {
+        set earliest $latency
+      }
+    }
+    if {$earliest eq ""} {
+      error "eco: no register of $owner for $pin_name"
+    }
+    set pin [get_pins $pin_name]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set lead [expr {$earliest - [dict get $arrivals clk $::report_corner] * 1e9 + $::eco_sram_margin}]
+    if {$lead <= 0} continue
+    set best ""
+    foreach {cell delay} $::clock_delay_cells {
+      if {$delay >= $lead} {
+        set best $cell
+      }
+    }
+    if {$best eq ""} {
+      set best [lindex $::clock_delay_cells 0]
+    }
+    lassign [$driver_input getAvgXY] found x y
+    insert_buffer -buffer_cell $best -load_pins [get_pins [$driver_input getName /]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_sram_delay_$count -net_name eco_sram_delay_net_$count
+    puts "eco: $pin_name [format %.3f $lead] ns ahead, $best added"
+    incr count
+  }
+}
+
+# Give far loads of a tree buffer a copy of it
+# Some buffers drive both nearby loads and a group 500 um away, such as a
+# bank's read-clock leaves, whose fit engine load registers stand in the
+# channel, and the branch that reaches bank 3's clock gates from the north
+# band. The far pins saw up to 0.65 ns of slew at ss and made bank 3 the
+# latest bank. Loads further than eco_leaf_reach from the buffer are grouped
+# around the furthest of them, and each group of two or more gets a copy of
+# the buffer at its centre, fed from the buffer's own input, where that
+# input wire stays within eco_copy_reach.
+proc copy_for_far_loads {} {
+  set reach [ord::microns_to_dbu $::eco_leaf_reach]
+  set copy_reach [ord::microns_to_dbu $::eco_copy_reach]
+  set buffers {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch $::cts_buffers [[$inst getMaster] getName]] >= 0} {
+      lappend buffers $inst
+    }
+  }
+  set count 0
+  foreach buffer $buffers {
+    set output_net [[$buffer findITerm X] getNet]
+    set input_net [[$buffer findITerm A] getNet]
+    if {$output_net eq "NULL" || $input_net eq "NULL"} continue
+    set source [net_driver $input_net]
+    if {$source eq ""} continue
+    lassign [[$buffer findITerm X] getAvgXY] found driver_x driver_y
+    set source_x [expr {([[$source getBBox] xMin] + [[$source getBBox] xMax]) / 2}]
+    set source_y [expr {([[$source getBBox] yMin] + [[$source getBBox] yMax]) / 2}]
+    set far {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    set far [lsort -integer -decreasing -index 3 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      if {[llength $group] < 2} continue
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {abs($x - $source_x) + abs($y - $source_y) > $copy_reach} continue
+      set copy [odb::dbInst_create $::block [$buffer getMaster] eco_clock_copy_$count]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      set net [odb::dbNet_create $::block eco_clock_copy_net_$count]
+      $net setSigType CLOCK
+      [$copy findITerm X] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr count
+    }
+  }
+  global_connect
+  puts "eco: $count tree buffers copied for far loads"
+}
