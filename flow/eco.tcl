@@ -130,35 +130,11 @@ record_design
 
 # Mend the clock leaves on the extracted wires
 # Detailed routing left one ungated leaf 1.0 ns after the mean at sign-off,
-# 0.45 ns more than the global route's estimate, tree buffers far from some
-# of their loads, and SRAM clock pins up to 0.3 ns ahead of their bank's
-# registers.
+# 0.45 ns more than the global route's estimate, and SRAM clock pins up to
+# 0.3 ns ahead of their bank's registers.
 hang_late_leaves
 gather_leaves
-copy_for_far_loads
 delay_early_srams
-
-# Buffer the SRAM outputs over their capacitance limit
-# A bank's read register 35 um from its macro still loaded the output with
-# 37 fF against its limit of 27.6 fF where the route detoured, and
-# repair_design leaves macro outputs alone. Each SRAM output over the limit
-# gets a buffer at its pin.
-set report $build_dir/reports/${eco_output}_sram_caps.rpt
-tee -file $report -quiet {report_check_types -max_capacitance -violators}
-set report_file [open $report r]
-set sram_pins [regexp -all -inline -line {^\S+u_macro/dout\S+} [read $report_file]]
-close $report_file
-set sram_buffers 0
-foreach pin_name [lsort -unique $sram_pins] {
-  lassign [split $pin_name /] inst_name mterm_name
-  set iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $mterm_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_nets -of_objects [get_pins [$iterm getName /]]] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name eco_sram_output_$sram_buffers -net_name eco_sram_output_net_$sram_buffers
-  incr sram_buffers
-}
-puts "eco: $sram_buffers SRAM outputs buffered at their pins"
 
 # Repair slew and capacitance, then setup, then hold, with the scan enable free
 # The slew margin covers the step from the flow's nominal extraction to the

@@ -205,15 +205,13 @@ set antenna_ratio_margin 10
 set droute_iterations 64
 
 # Repair on the routed database
-# Slew and capacitance are repaired under the limits by these percentages.
-# The nets that a repair makes are estimated from placement, and once routed
-# they detour around the macros, partly on met1. At 20% sign-off still found
-# 68 pins up to 1.39 ns after two passes, on nets of up to 1.2 mm in the
-# channels. A patch among kept wires converges in a few rounds or not at
-# all, and the nets of any violation left are then routed afresh in a few
-# more.
-set eco_slew_margin 40
-set eco_cap_margin 40
+# Slew and capacitance are repaired under the limits by these percentages,
+# because the slow corner's maximum RC still moves a little from the flow's
+# extraction to sign-off's. A patch among kept wires converges in a few
+# rounds or not at all, and the nets of any violation left are then routed
+# afresh in a few more.
+set eco_slew_margin 20
+set eco_cap_margin 20
 set eco_droute_iterations 20
 set eco_cleanup_rounds 3
 # Diodes lengthen some routes, so a net can break the rule again in the
@@ -225,16 +223,11 @@ set eco_late_leaf 0.3
 # Leaf buffers whose registers all lie further than this, in um, move to
 # them. A clkbuf_16 reached 165 ps of slew at tt on registers 360 um away.
 set eco_leaf_reach 200
-# A copy of a tree buffer is made only where its input wire stays within
-# this, in um.
-set eco_copy_reach 800
 # A late leaf may be hung this far early, in ns.
 set eco_leaf_overshoot 0.2
 # SRAM clock pins are delayed to this much after their module's earliest
 # register, in ns, since routing of the new cell moves them a little.
 set eco_sram_margin 0.05
-# SRAM outputs over their capacitance limit get this buffer at the pin.
-set eco_sram_output_buffer sky130_fd_sc_hd__buf_4
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
