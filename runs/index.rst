@@ -116,3 +116,39 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      -
      -
      -
+   * - :doc:`pass-04-routed-repair`, full outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit 04ccb40)
+     - GDS and whole sign-off run
+     - +0.339 (sign-off, extracted)
+     - 0
+     - +0.034 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4705
+   * - :doc:`pass-04-routed-repair`, reduced outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit 04ccb40)
+     - GDS and whole sign-off run
+     - +0.108 (sign-off, extracted)
+     - 0
+     - +0.096 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4784
+   * - :doc:`views-02-pass-04`
+     - 0e76e58 (routes of commit 320bf01, repair of commit 04ccb40)
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release-1.0`, both outlines
+     - 04ccb40 (pass-4 databases)
+     - release sign-off runs
+     - +0.339 full, +0.108 reduced
+     - 0
+     - +0.034 full, +0.096 reduced
+     - 0
+     - 0
+     - 0.4705, 0.4784

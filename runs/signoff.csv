@@ -3,33 +3,33 @@ mpc,bench_bin_updates_per_cycle,8
 mpc,bench_cycles,48531
 mpc,bench_fit_cycles,1044
 mpc,bench_refit_cycles,33412
-mpc,cell_area_um2,468372
+mpc,cell_area_um2,470529
 mpc,core_area_um2,7.35492e+06
 mpc,die_area_um2,7.4697e+06
 mpc,excepted_endpoints,8
 mpc,exceptions,7
-mpc,hold_slack_ns,0.033243
+mpc,hold_slack_ns,0.033823
 mpc,max_delays_ns,10
 mpc,period_ns,13.333
-mpc,power_mw,135.993
-mpc,setup_slack_ns,-0.203443
+mpc,power_mw,136.199
+mpc,setup_slack_ns,0.33924
 mpc,synth_cells,36933
 mpc,timed_endpoints,34276
-mpc,wire_length_um,2.99105e+06
+mpc,wire_length_um,2.99249e+06
 mpc_narrow,bench_bin_updates_per_cycle,8
 mpc_narrow,bench_cycles,48531
 mpc_narrow,bench_fit_cycles,1044
 mpc_narrow,bench_refit_cycles,33412
-mpc_narrow,cell_area_um2,475665
+mpc_narrow,cell_area_um2,478401
 mpc_narrow,core_area_um2,6.43591e+06
 mpc_narrow,die_area_um2,6.54423e+06
 mpc_narrow,excepted_endpoints,8
 mpc_narrow,exceptions,7
-mpc_narrow,hold_slack_ns,0.070723
+mpc_narrow,hold_slack_ns,0.09556
 mpc_narrow,max_delays_ns,10
 mpc_narrow,period_ns,13.333
-mpc_narrow,power_mw,137.479
-mpc_narrow,setup_slack_ns,-2.03623
+mpc_narrow,power_mw,137.704
+mpc_narrow,setup_slack_ns,0.108397
 mpc_narrow,synth_cells,36933
 mpc_narrow,timed_endpoints,34276
-mpc_narrow,wire_length_um,3.03994e+06
+mpc_narrow,wire_length_um,3.04151e+06

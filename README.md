@@ -13,7 +13,7 @@ memory).
 ![Routed mpc](doc/images/mpc_routed.png)
 
 The picture is the routed full outline of
-[runs/pass-03-both-outlines.rst](runs/pass-03-both-outlines.rst), drawn on
+[runs/pass-04-routed-repair.rst](runs/pass-04-routed-repair.rst), drawn on
 met2 (red), met3 (green) and met4 (blue) with the SRAM macros in red. The
 fit engine fills the band at the top left, west of the shape memory, and
 the met4 supply straps give the even vertical lines. It is made by
@@ -22,11 +22,12 @@ the met4 supply straps give the even vertical lines. It is made by
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. Both
-outlines were taken from the frozen netlist to a routed GDS and judged by a
-whole `signoff run --record` in both modes at every corner. Every layout
-figure below comes from the flow of commit 320bf01 on the RTL of commit
-0e76e58, in [runs/pass-03-both-outlines.rst](runs/pass-03-both-outlines.rst);
+The design is not signed off. Both outlines were taken from the frozen
+netlist to a routed GDS and judged by a whole `signoff run --record`; the
+release runs of both are in [runs/release-1.0.rst](runs/release-1.0.rst).
+Every layout figure below comes from the routes of commit 320bf01 and the
+repair on the routed database of commit 04ccb40, on the RTL of commit
+0e76e58, in [runs/pass-04-routed-repair.rst](runs/pass-04-routed-repair.rst);
 the earlier passes are listed in [runs/index.rst](runs/index.rst).
 
 **RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
@@ -43,41 +44,43 @@ Closed:
   the specification's reset rule (`make formal`, abc pdr, with controls
   that must fail; the proofs cover the blocks around each mutant with every
   other input free and `scan_en` at 0, not the whole netlist);
-- in both outlines sign-off passes design, size, structure, equiv, rtl,
-  bench, coverage, mutants, gatesim, crossings, placement, macros, grid,
-  routing (0 router violations), power, ir (0.05%), drc (0), lvs, corners,
-  parasitics, sdc, constrained, exceptions and goals (both die-area goals);
-  the full outline passes antenna too, and the reduced outline's frozen
-  check holds its ports, pins and pin order to the full outline's;
-- hold at every corner in both modes, in both outlines (+0.033 ns and
-  +0.071 ns at ff), after the repair on the routed database;
+- in both outlines sign-off passes slack (setup and hold at every corner
+  in both modes), antenna, design, size, structure, equiv, rtl, bench,
+  coverage, mutants, gatesim, crossings, placement, macros, grid, routing
+  (0 router violations), power, ir (0.05%), drc (0), lvs, corners,
+  parasitics, sdc, constrained, exceptions and goals (both die-area
+  goals); the reduced outline's frozen check holds its ports, pins and pin
+  order to the full outline's;
 - in shift mode the resets are held high by case analysis, as the scan
-  shift does, so the path from `rst_n` to the AXI readies is no longer
-  timed against the port budget;
+  shift does, so the path from `rst_n` to the AXI readies is not timed
+  against the port budget;
 - own checks: check_floorplan.py, scan_shift.py (all eight chains) and
   reset_xcheck.py pass on both outlines, and compare_pins.py finds every
   west, north and south pin identical and no east pin.
 
 Open (each in signoff/pending with its figure and cause):
 
-- full outline: the functional `scan_out[4]` budget misses by 0.203 ns and
-  16 port registers stand 0.99 ns from the mean clock arrival at ss (limit
-  0.5 ns), all on one late leaf;
-- reduced outline: setup -2.036 ns at ss from `scan_in[2]`, through a wire
-  buffer loaded by 13 antenna diodes, and one antenna net into an SRAM
-  input;
-- both: clock-pin slew at tt up to 519 and 553 ps against 150 ps (310 and
-  320 of 7,581 pins, against 872 pins at 1,699 ps before), slew over 1.0 ns
-  on 363 and 567 pins and capacitance on 42 and 38, most of them nets that
-  the antenna rounds loaded after the repair's own slew repair;
-- check_clocks.py: the full outline's `clk` registers spread 1.378 ns at
-  ss and 0.428 ns at ff (limits 1.0 and 0.4), and in both outlines SRAM
-  clock pins arrive up to 0.3 ns before their bank's earliest register;
+- clocks, full outline: 14 port registers of bank 3 stand 0.83 ns from the
+  mean clock arrival at ss (limit 0.5 ns), since bank 3's clock gates hang
+  500 um from their branch buffer;
+- clocks, both outlines: clock-pin slew at tt up to 519 and 553 ps against
+  150 ps on 203 and 210 of 7,581 pins (read-clock leaves that drive both
+  near and far registers, and the reset synchronizers on an `aclk` leaf);
+- electrical, both outlines: slew over 1.0 ns on 68 and 59 pins at ss
+  (worst 1.39 and 1.20 ns, repair buffers whose routes detour around the
+  macros) and one SRAM output each over its capacitance limit;
+- check_clocks.py: the full outline's `clk` registers spread 1.387 ns at
+  ss and 0.433 ns at ff (limits 1.0 and 0.4), and in both outlines three
+  SRAM clock pins arrive up to 0.028 ns before their bank's earliest
+  register at ff;
 - the four-state simulation runs on netlists only, because Icarus 13
   cannot elaborate rtl/mpc_fit_engine.sv (an unpacked array assigned by
   generate index and read in another generate block);
-- `make views` builds and checks the hand-off views of either outline; no
-  chip-level timing with them has been run.
+- no chip-level timing has been run with the hand-off views.
+
+The clock tree has had five attempts (runs cts-01 to cts-03, pass 3 and
+pass 4), and these clock items stay on the pending list with their best
+figures and causes.
 
 The block is flat, so there is no hierarchy to time flat. The SDCs set no
 slew limit on clock paths, so no clock-slew script is needed; sign-off's
@@ -87,34 +90,36 @@ clocks check reads the clock-pin slew at tt, and its electrical check the
 ## Targets
 
 Layout figures are sign-off's on the routed databases of
-runs/pass-03-both-outlines.rst (flow of commit 320bf01, RTL of commit
-0e76e58). Paths and power that touch the SRAMs rest on their typical-only
-Liberty and are estimates.
+runs/pass-04-routed-repair.rst (routes of commit 320bf01, repair of commit
+04ccb40, RTL of commit 0e76e58). Paths and power that touch the SRAMs rest
+on their typical-only Liberty and are estimates.
 
 | Target (statement of work) | Full outline | Reduced outline |
 |---|---|---|
-| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | missed by 0.203 ns at ss on the `scan_out[4]` budget (register paths +0.224); +1.267 at tt, +1.885 at ff | missed by 2.036 ns at ss from `scan_in[2]`; +0.300 at tt, +1.326 at ff |
-| hold, 50 ps uncertainty, at every corner | met: +0.316 ss, +0.106 tt, +0.033 ff, both modes | met: +0.386 ss, +0.160 tt, +0.071 ff, both modes |
-| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 4 ps before `clk` at ss | timed as synchronous; `aclk` mean 81 ps before `clk` at ss |
+| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | met: +0.339 ns at ss, +1.513 at tt, +1.983 at ff, both modes | met: +0.108 ns at ss, +1.275 at tt, +1.837 at ff, both modes |
+| hold, 50 ps uncertainty, at every corner | met: +0.300 ss, +0.111 tt, +0.034 ff, both modes | met: +0.345 ss, +0.158 tt, +0.096 ff, both modes |
+| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 74 ps after `clk` at ss | timed as synchronous; `aclk` mean 48 ps before `clk` at ss |
 | modes func and scan shift at 25 MHz | two SDCs; sdc, constrained and exceptions pass | the same SDCs; the same checks pass |
 | full scan, clock gating throughout | 7,581 scan flops in eight chains, flushed by scan_shift.py; 217 clock gates | the same, flushed by scan_shift.py |
-| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | set by at_mean_arrival; port registers 0.99 ns from the mean (limit 0.5) | set by at_mean_arrival; port registers within 0.42 ns, passes |
-| outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um, 42.2%, die 7,469,702 um2 (goal 7,448,000 to 7,598,000) | core 2,081.04 x 3,092.64 um, 48.1%, die 6,544,226 um2 (goal 6,525,000 to 6,657,000) |
+| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | budgets met; port registers 0.83 ns from the mean at ss (limit 0.5) | budgets met; port registers within 0.46 ns, passes |
+| outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um, 42.3%, die 7,469,702 um2 (goal 7,448,000 to 7,598,000) | core 2,081.04 x 3,092.64 um, 48.2%, die 6,544,226 um2 (goal 6,525,000 to 6,657,000) |
 | west, north, south pin rules, no east pins; same pins in both outlines | check_floorplan.py passes | check_floorplan.py and compare_pins.py pass |
-| signal routing met1 to met4, met5 for supply | 2.99 m, DRC 0, LVS clean, no antenna net | 3.04 m, DRC 0, LVS clean, one antenna net |
-| static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 136.0 mW | 0.05% (0.91 mV) at 137.5 mW |
+| signal routing met1 to met4, met5 for supply | 2.99 m, DRC 0, LVS clean, no antenna net | 3.04 m, DRC 0, LVS clean, no antenna net |
+| static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 136.2 mW | 0.05% (0.91 mV) at 137.7 mW |
 | eight bin updates per cycle | 8.00 (bench_bin_updates_per_cycle) | same netlist |
 | one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (bench_fit_cycles), `FIT_BINS` = 1 | same netlist |
 | all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | same netlist |
-| about 38,000 cells | 36,933 synthesized, 48,537 placed with taps and diodes | 36,933 synthesized, 49,408 placed |
-| sign-off | not signed off: SIGNOFF FAIL in the recorded run, whose pending list still held rows of clock tree 3; with the present list an `--only slack,clocks,electrical,antenna` run ends OPEN on slack, clocks and electrical | not signed off: SIGNOFF FAIL in the recorded run (no rows yet); with the present list the same `--only` run ends OPEN on slack, clocks, electrical and antenna |
+| about 38,000 cells | 36,933 synthesized, 48,572 placed with taps and diodes | 36,933 synthesized, 49,487 placed |
+| sign-off | not signed off: clocks and electrical open (SIGNOFF FAIL in the recorded run only on pending rows since removed) | not signed off: clocks and electrical open (the same) |
 
 ## Release
 
-Release 1.0 has not been made. It needs both outlines to pass sign-off
-from one `make signoff` on a clean checkout, then `signoff run --release`
-on each configuration; neither outline passes yet, and no class has had
-three attempts.
+Release 1.0 was run at commit 04ccb40, on the pass-4 databases of both
+outlines, with `signoff run --release` on each configuration
+([runs/release-1.0.rst](runs/release-1.0.rst)). Both end SIGNOFF FAIL on
+the open clocks and electrical classes (28 and 29 checks pass), so the
+release is delivered from the best routed databases and is not signed off.
+A single `make signoff` from a clean checkout was not run for it.
 
 ## Using the repository
 
@@ -127,7 +132,7 @@ three attempts.
 | `make early` | sign-off's early check of the constraints and taps on the placed database |
 | `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS |
 | `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
-| `make eco` | repair on the routed database: slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, then antennas; `make final` builds from it |
+| `make eco` | repair on the routed database in two passes, each on its own extraction of the pass before: clock leaves mended, slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, then antennas; `make final` builds from it |
 | `make signoff` | for each outline the flow to GDS from a clean checkout, the whole `signoff run` and `make own-checks`, then compare_pins.py on the two final DEFs; fails where one fails |
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
