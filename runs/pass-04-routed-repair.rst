@@ -25,16 +25,17 @@ Causes found in the pass-3 layouts
   gate SCE pins behind one buf_16 that spans 700 um of the central
   channel.
 - The flow's balance of the SRAM clock pins compared derated arrivals
-  (5% late) with the registers' underated mean, which put the pins about
-  0.3 ns ahead of their bank's registers.
+  (5% late) with the registers' mean without derate, which put the pins
+  about 0.3 ns ahead of their bank's registers.
 - The late leaf of ``bank_clear_addr[*]`` was placed on time by the global
   route's estimate and came out 0.45 ns later once routed.
 - Read-clock leaf buffers of the banks drive the bank's read registers
   and, 500 um away in the channel, the fit engine's load registers
-  (``bank_load_data[*]``); those pins reached 0.36 ns of slew at tt.
+  (``bank_load_data[*]``); those pins reached 0.36 ns of slew at tt
+  (open, see below).
 - One SRAM output (``u_bank[3]`` ``dout1[24]``) loads 37 fF against its
   27.6 fF limit through a detour to a register 35 um away, and
-  ``repair_design`` does not repair macro outputs.
+  ``repair_design`` does not repair macro outputs (open, see below).
 
 The repair stage now
 --------------------
