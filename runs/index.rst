@@ -152,3 +152,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4705, 0.4784
+   * - :doc:`trial-05-repair-margin`, both outlines
+     - 0e76e58 (routes of commit 320bf01, scratch repair flow)
+     - GDS, sign-off of slack, electrical, clocks and antenna only
+     - +0.089 full, +0.216 reduced
+     - 0
+     - +0.044 full, +0.081 reduced
+     - 0
+     - not run
+     - not measured
