@@ -136,6 +136,28 @@ hang_late_leaves
 gather_leaves
 delay_early_srams
 
+# Buffer the SRAM outputs over their capacitance limit
+# A bank's read register 35 um from its macro still loaded the output with
+# 37 fF against its limit of 27.6 fF where the route detoured, and
+# repair_design leaves macro outputs alone. Each SRAM output over the limit
+# gets a buffer at its pin.
+set report $build_dir/reports/${eco_output}_sram_caps.rpt
+tee -file $report -quiet {report_check_types -max_capacitance -violators}
+set report_file [open $report r]
+set sram_pins [regexp -all -inline -line {^\S+u_macro/dout\S+} [read $report_file]]
+close $report_file
+set sram_buffers 0
+foreach pin_name [lsort -unique $sram_pins] {
+  lassign [split $pin_name /] inst_name mterm_name
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $mterm_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_nets -of_objects [get_pins [$iterm getName /]]] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name eco_sram_output_$sram_buffers -net_name eco_sram_output_net_$sram_buffers
+  incr sram_buffers
+}
+puts "eco: $sram_buffers SRAM outputs buffered at their pins"
+
 # Repair slew and capacitance, then setup, then hold, with the scan enable free
 # The slew margin covers the step from the flow's nominal extraction to the
 # slow corner's maximum RC at sign-off. Under case analysis the scan enable's
@@ -144,6 +166,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Repair slew and capacitance again after hold
+# A hold delay cell placed at a port drove the port's input buffer 1.1 mm
+# away, 175 fF against its limit of 101 fF.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 route_changes "$eco_output repair"
 antenna_rounds "$eco_output repair"

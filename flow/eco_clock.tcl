@@ -135,30 +135,34 @@ proc delay_early_srams {} {
   read_corner_spefs $::build_dir/$::eco_input
 
   set registers {}
-  dict for {gate group} [gate_latencies] {
-    foreach entry $group {
-      lassign $entry iterm latency
-      lappend registers [list [string map {\\ {}} [[$iterm getInst] getName]] $latency]
-    }
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [string map {\\ {}} [[[sta::sta_to_db_pin $pin] getInst] getName]]
+    lappend registers [list $name [expr {[dict get $corners $::report_corner] * 1e9}] [expr {[dict get $corners $::hold_corner] * 1e9}]]
   }
   set count 0
   foreach entry [sram_clock_entries] {
     lassign $entry driver_input pin_name
     set plain [string map {\\ {}} $pin_name]
     set owner [string range $plain 0 [string first .u_sram $plain]]
-    set earliest ""
+    set slow ""
+    set fast ""
     foreach register $registers {
-      lassign $register name latency
-      if {[string first $owner $name] == 0 && ($earliest eq "" || $latency < $earliest)} {
-        set earliest $latency
+      lassign $register name slow_latency fast_latency
+      if {[string first $owner $name] != 0} continue
+      if {$slow eq "" || $slow_latency < $slow} {
+        set slow $slow_latency
+      }
+      if {$fast eq "" || $fast_latency < $fast} {
+        set fast $fast_latency
       }
     }
-    if {$earliest eq ""} {
+    if {$slow eq ""} {
       error "eco: no register of $owner for $pin_name"
     }
-    set pin [get_pins $pin_name]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set lead [expr {$earliest - [dict get $arrivals clk $::report_corner] * 1e9 + $::eco_sram_margin}]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+    set slow_lead [expr {$slow - [dict get $arrivals clk $::report_corner] * 1e9 + $::eco_sram_margin}]
+    set fast_lead [expr {($fast - [dict get $arrivals clk $::hold_corner] * 1e9) * $::eco_corner_ratio + $::eco_sram_margin}]
+    set lead [expr {max($slow_lead, $fast_lead)}]
     if {$lead <= 0} continue
     set best ""
     foreach {cell delay} $::clock_delay_cells {

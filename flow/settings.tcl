@@ -206,12 +206,12 @@ set droute_iterations 64
 
 # Repair on the routed database
 # Slew and capacitance are repaired under the limits by these percentages,
-# because the slow corner's maximum RC still moves a little from the flow's
-# extraction to sign-off's. A patch among kept wires converges in a few
+# because the slow corner's maximum RC still moves from the flow's
+# extraction to sign-off's. At 20% sign-off found 68 slew items, at 40% 11. A patch among kept wires converges in a few
 # rounds or not at all, and the nets of any violation left are then routed
 # afresh in a few more.
-set eco_slew_margin 20
-set eco_cap_margin 20
+set eco_slew_margin 40
+set eco_cap_margin 40
 set eco_droute_iterations 20
 set eco_cleanup_rounds 3
 # Diodes lengthen some routes, so a net can break the rule again in the
@@ -228,6 +228,11 @@ set eco_leaf_overshoot 0.2
 # SRAM clock pins are delayed to this much after their module's earliest
 # register, in ns, since routing of the new cell moves them a little.
 set eco_sram_margin 0.05
+# The lead at ff is scaled by this ratio of a delay cell's delay at ss to ff,
+# since the cells that cover it are chosen by their delay at ss.
+set eco_corner_ratio 2.6
+# SRAM outputs over their capacitance limit get this buffer at the pin.
+set eco_sram_output_buffer sky130_fd_sc_hd__buf_4
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
