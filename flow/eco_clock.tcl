@@ -79,14 +79,15 @@ proc hang_late_leaves {} {
 # registers on a bank's read clock, at 0.36 ns of slew at tt. A leaf whose
 # registers all lie further than eco_leaf_reach from it, and within that
 # distance of their centre, moves to the centre, so that its input wire
-# takes the length instead.
+# takes the length instead. Only clock nets count, since an input buffer
+# sized up to a clock buffer's master was once moved 800 um from its port.
 proc gather_leaves {} {
   set reach [ord::microns_to_dbu $::eco_leaf_reach]
   set moved 0
   foreach leaf [$::block getInsts] {
     if {[lsearch $::cts_buffers [[$leaf getMaster] getName]] < 0} continue
     set leaf_net [[$leaf findITerm X] getNet]
-    if {$leaf_net eq "NULL"} continue
+    if {$leaf_net eq "NULL" || [$leaf_net getSigType] ne "CLOCK"} continue
     set loads {}
     set sum_x 0
     set sum_y 0
@@ -180,4 +181,105 @@ proc delay_early_srams {} {
     puts "eco: $pin_name [format %.3f $lead] ns ahead, $best added"
     incr count
   }
+}
+
+# Worst slow-corner slew at the loads of a net, in ns
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
+    set vertex [lindex [[get_pins [$iterm getName /]] vertices] 0]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew $edge max] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+# Buffer the far groups of loads on clock nets over the slew target
+# Leaves hung higher, read clocks that serve the fit engine's load registers
+# and reset synchronizers far from their leaf left clock pins up to 0.52 ns
+# at tt against 0.15. Each net over eco_clock_slew at the slow corner gets a
+# buffer beside each group of at least eco_clock_group_loads loads that lie
+# beyond eco_clock_reach, so that the group's own wires leave the driver,
+# and a plain buffer driving it is sized up. A changed net keeps its
+# extracted wires until the next pass, so each pass mends a net once.
+proc split_clock_nets {} {
+  set reach [ord::microns_to_dbu $::eco_clock_reach]
+  set group_size [ord::microns_to_dbu $::eco_clock_group]
+  set count 0
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![string match $::clock_gate_pattern $master] && [lsearch $::cts_buffers $master] < 0 && ![dict exists $::clock_delay_cells $master]} continue
+    if {[load_slew $net] > $::eco_clock_slew} {
+      lappend nets $net
+    }
+  }
+
+  foreach net $nets {
+    set driver [net_driver $net]
+    set master [[$driver getMaster] getName]
+    set is_gate [string match $::clock_gate_pattern $master]
+
+    # Sort the loads beyond reach by distance, farthest first
+    lassign [[$driver findITerm [expr {$is_gate ? "GCLK" : "X"}]] getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $distance $iterm $x $y]
+      }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+
+    # Group them around the farthest load left, and buffer each group
+    while {[llength $far]} {
+      lassign [lindex $far 0] distance seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load distance iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_size} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      if {[llength $group] < $::eco_clock_group_loads} continue
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set best ""
+      foreach load $group {
+        lassign $load distance iterm x y
+        set offset [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $offset < $best} {
+          set best $offset
+          set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+      }
+      set pins [lmap load $group {get_pins [[lindex $load 1] getName /]}]
+      insert_buffer -buffer_cell $::eco_clock_buffer -load_pins $pins -location $location \
+        -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
+      incr count
+    }
+
+    # Size up a plain buffer driver
+    if {!$is_gate && [lsearch $::cts_buffers $master] >= 0 && $master ne $::eco_clock_driver} {
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::eco_clock_driver] 0]
+    }
+  }
+  puts "eco: [llength $nets] clock nets over [format %.2f $::eco_clock_slew] ns of slew, $count buffers added at far groups"
 }

@@ -231,6 +231,19 @@ set eco_sram_margin 0.05
 # The lead at ff is scaled by this ratio of a delay cell's delay at ss to ff,
 # since the cells that cover it are chosen by their delay at ss.
 set eco_corner_ratio 2.6
+# Clock nets are mended where a load's slew at ss passes eco_clock_slew, in
+# ns. Sign-off holds clock pins to 0.15 ns at tt, and the slew at ss is 1.63
+# times that at tt on this tree, so 0.245 ns at ss, less a margin for the
+# step from the flow's extraction to sign-off's.
+set eco_clock_slew 0.2
+# Loads further than eco_clock_reach from their driver, in um, get a
+# buffer for each group of loads within eco_clock_group of the farthest.
+# A lone far load would only gain a stage, since its wire stays.
+set eco_clock_reach 120
+set eco_clock_group 150
+set eco_clock_group_loads 3
+set eco_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set eco_clock_driver sky130_fd_sc_hd__clkbuf_16
 # SRAM outputs over their capacitance limit get this buffer at the pin.
 set eco_sram_output_buffer sky130_fd_sc_hd__buf_4
 
