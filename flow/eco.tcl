@@ -132,10 +132,13 @@ record_design
 # Detailed routing left one ungated leaf 1.0 ns after the mean at sign-off,
 # 0.45 ns more than the global route's estimate, SRAM clock pins up to
 # 0.3 ns ahead of their bank's registers, and clock pins over the slew limit.
-hang_late_leaves
-gather_leaves
-delay_early_srams
-split_clock_nets
+set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
+if {$eco_clocks} {
+  hang_late_leaves
+  gather_leaves
+  delay_early_srams
+  split_clock_nets
+}
 
 # Buffer the SRAM outputs over their capacitance limit
 # A bank's read register 35 um from its macro still loaded the output with

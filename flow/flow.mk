@@ -181,17 +181,25 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 
 # Repair on the routed database reads a SPEF for each corner, extracted in
 # a session of its own, because extraction in the repair session corrupts
-# the wires that the router then patches (DRT-1010). A second pass repairs
-# again on the extracted wires of the first, whose antenna diodes and
-# reroutes load some nets after its own repair.
+# the wires that the router then patches (DRT-1010). The first two passes
+# mend the clock tree and repair, each on the extracted wires of the pass
+# before. The last pass repairs only, since the nets that a clock edit
+# changes keep their old wires until the next extraction, and the setup
+# repair of the same pass then reads clock arrivals that are not the
+# routed ones.
 $(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
 	$(call run_logged,extract_droute,env EXTRACT_STAGE=droute $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_logged,eco1,env THREADS=$(ECO_THREADS) ECO_INPUT=droute ECO_OUTPUT=eco1 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
 	@grep "^eco:" $(LOG_DIR)/eco1.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco1.odb
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco1.odb
 	$(call run_logged,extract_eco1,env EXTRACT_STAGE=eco1 $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco,env THREADS=$(ECO_THREADS) ECO_INPUT=eco1 ECO_OUTPUT=eco $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
+	$(call run_logged,eco2,env THREADS=$(ECO_THREADS) ECO_INPUT=eco1 ECO_OUTPUT=eco2 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
+	@grep "^eco:" $(LOG_DIR)/eco2.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco2.odb
+	$(call run_logged,extract_eco2,env EXTRACT_STAGE=eco2 $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_logged,eco,env THREADS=$(ECO_THREADS) ECO_INPUT=eco2 ECO_OUTPUT=eco ECO_CLOCKS=0 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
 	@grep "^eco:" $(LOG_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.md5
