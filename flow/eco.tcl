@@ -138,6 +138,8 @@ if {$eco_clocks} {
   gather_leaves
   delay_early_srams
   split_clock_nets
+} else {
+  delay_early_leaves
 }
 
 # Buffer the SRAM outputs over their capacitance limit

@@ -73,6 +73,46 @@ proc hang_late_leaves {} {
   }
 }
 
+# Delay the leaves of early ungated registers
+# The last pass reads the routed arrivals of the clock edits before it. A
+# leaf hung higher on a net that was split in the same pass came out 1.0 ns
+# early, since that pass read the net's old wires. Each ungated leaf more
+# than eco_late_leaf ahead of the mean gets the longest delay cell that
+# does not make it late. insert_buffer estimates the new net, so the setup
+# and hold repair that follow read the delay.
+proc delay_early_leaves {} {
+  set mean [mean_clock_arrival clk $::report_corner]
+  set groups {}
+  dict for {gate entries} [gate_latencies] {
+    if {$gate ne ""} continue
+    foreach entry $entries {
+      dict lappend groups [[lindex $entry 0] getNet] $entry
+    }
+  }
+  set count 0
+  dict for {net group} $groups {
+    set early [expr {$mean - [mean_latency $group]}]
+    if {$early < $::eco_late_leaf} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch $::cts_buffers [[$driver getMaster] getName]] < 0} continue
+    set best ""
+    foreach {cell delay} $::clock_delay_cells {
+      if {$delay <= $early} {
+        set best $cell
+        break
+      }
+    }
+    if {$best eq ""} continue
+    set input [$driver findITerm A]
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $best -load_pins [get_pins [$input getName /]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_leaf_delay_$count -net_name eco_leaf_delay_net_$count
+    puts "eco: [$net getName] [format %.3f $early] ns early, $best added"
+    incr count
+  }
+}
+
 # Bring each leaf buffer to its registers
 # The tree builder places a leaf buffer at a branch point of its tree, which
 # left some 500 um from their registers, such as the fit engine's load
