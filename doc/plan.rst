@@ -466,14 +466,27 @@ figures above, and to these insertion limits at the two corners.
 
 The trees are balanced on estimated wires, and detailed routing moves some
 branches by up to 0.5 ns. The repair on the routed database therefore mends
-the leaves on the extracted wires before it repairs timing. An ungated leaf
+the trees on the extracted wires before it repairs timing. An ungated leaf
 whose registers arrive more than 0.3 ns after the mean at ss is hung higher
 in the tree, or the delay cell above it is swapped for a shorter one. A
-leaf buffer whose registers all lie more than 200 um from it is moved to
-their centre, so that the long wire feeds one buffer pin instead of the
-register pins. An SRAM clock pin that arrives before the earliest register
-of its bank gets the shortest delay cell that covers the lead. The repair
-runs twice, each time on the wires that the pass before it extracted.
+leaf buffer on a clock net whose registers all lie more than 200 um from it
+is moved to their centre, so that the long wire feeds one buffer pin
+instead of the register pins. An SRAM clock pin that arrives before the
+earliest register of its bank, at ss or at ff (scaled by the corner
+ratio), gets the shortest delay cell that covers the lead. A clock net
+whose loads see more than 0.2 ns of slew at ss, which is 0.12 ns at tt
+against the 150 ps limit, gets a clkbuf_8 beside each group of three or
+more loads beyond 120 um of its driver, and a plain buffer driver is sized
+up to clkbuf_16.
+
+The repair runs three times, each time on the wires that the pass before
+it extracted. The first two passes mend the trees as above and then
+repair. A net changed by a clock edit keeps its old wires until the next
+extraction, so the setup repair of the same pass reads clock arrivals that
+are not the routed ones. The last pass therefore leaves the trees alone,
+except that an ungated leaf more than 0.3 ns ahead of the mean gets the
+longest delay cell that does not make it late, and then repairs slew,
+capacitance, setup and hold.
 
 Floorplan
 ---------
