@@ -11,9 +11,10 @@ and holds nine 512x32 SRAM macros. What each port and register does is
 given in the interface document, and how the block is built in the plan.
 
 Figures that depend on a layout run are kept in tables with a Run column.
-Pass 4 is the run record "Pass 4: the routed-database repair mended, both
-outlines" (both outlines, RTL of commit 0e76e58, routes of commit 320bf01,
-repair of commit 04ccb40), the latest layout of the block. Refresh those
+Pass 6, recorded in "Passes 5 and 6: repair margins, SRAM outputs and
+clock-net slew, both outlines" (both outlines, RTL of commit 0e76e58,
+routes of commit 320bf01, repair of commit 3d02497), is the latest layout
+of the block. Refresh those
 tables when a later run is recorded.
 
 Outlines
@@ -351,25 +352,25 @@ The latest are these:
      - Reduced outline
      - Run
    * - mean ``clk`` arrival at the registers, ss (sign-off)
-     - 5.677 ns
-     - 5.983 ns
-     - Pass 4
+     - 5.390 ns
+     - 5.644 ns
+     - Pass 6
    * - mean ``aclk`` arrival at the registers, ss (sign-off)
-     - 5.751 ns
-     - 5.935 ns
-     - Pass 4
+     - 5.683 ns
+     - 5.787 ns
+     - Pass 6
    * - mean ``clk`` arrival at the registers, ff (sign-off)
-     - 2.085 ns
-     - 2.197 ns
-     - Pass 4
+     - 2.010 ns
+     - 2.101 ns
+     - Pass 6
    * - ``clk`` register arrivals, ss (flow's final report)
-     - 5.271 to 6.658 ns
-     - 5.519 to 6.518 ns
-     - Pass 4
+     - 4.972 to 6.507 ns
+     - 5.202 to 6.766 ns
+     - Pass 6
    * - ``clk`` register arrivals, ff (flow's final report)
-     - 1.952 to 2.385 ns
-     - 2.040 to 2.374 ns
-     - Pass 4
+     - 1.848 to 2.432 ns
+     - 1.942 to 2.504 ns
+     - Pass 6
 
 Because the budgets count from an arrival some 6 ns after the pin at ss,
 the chip registers that drive and take these ports should be clocked at
@@ -484,7 +485,7 @@ To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``aresetn`` high, run both clocks at 25 MHz in phase, and shift all eight
 chains together for at least as many cycles as the longest chain.
 scripts/scan_shift.py does this in simulation on the final netlist, and it
-passes on both outlines of pass 4.
+passes on both outlines of pass 6.
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +497,11 @@ passes on both outlines of pass 4.
    * - 0 to 6
      - ``clk``
      - 1,061 to 1,062 each, 7,430 in all
-     - Pass 4 (scan_shift.py on the final netlist)
+     - Pass 6 (scan_shift.py on the final netlist)
    * - 7
      - ``aclk``
      - 151
-     - Pass 4 (scan_shift.py on the final netlist)
+     - Pass 6 (scan_shift.py on the final netlist)
 
 scan_shift.py printed these counts on the full outline's final netlist
 (1,061 or 1,062 flops in chains 0 to 6, 151 in chain 7). To read them from the netlist that you receive, run
@@ -537,16 +538,16 @@ the chip's grid down to those pins can take the rest of the limit.
      - Value
      - Run
    * - power, functional mode, bench workload, typical corner
-     - 136.2 mW (full), 137.7 mW (reduced)
-     - Pass 4
+     - 137.7 mW (full), 139.1 mW (reduced)
+     - Pass 6
    * - static IR drop, supplies ideal at the met5 pins
-     - 0.05%, 0.91 mV (both outlines)
-     - Pass 4
+     - 0.05%, 0.91 mV (full), 0.05%, 0.91 mV (reduced)
+     - Pass 6
 
 The power is sign-off's, from the bench's workload run
 (``test=workload``) on the final netlist with extracted parasitics.
 Sign-off adds an estimate of 6 mW for each of the nine macros to their
-Liberty power (the plan, Power grid). At 1.8 V, 137.7 mW is about 77 mA per
+Liberty power (the plan, Power grid). At 1.8 V, 139.1 mW is about 77 mA per
 rail.
 
 Hand-off views
@@ -660,39 +661,39 @@ layout and the items that are still open there.
      - Figure
      - Run
    * - setup WNS, func, ss / tt / ff (met)
-     - full +0.339 / +1.513 / +1.983 ns, reduced +0.108 / +1.275 / +1.837 ns
-     - Pass 4
+     - full +0.009 / +1.309 / +1.863 ns, reduced +0.062 / +1.302 / +1.848 ns
+     - Pass 6
    * - hold WNS at ff, both modes (met)
-     - full +0.034 ns, reduced +0.096 ns
-     - Pass 4
+     - full +0.040 ns, reduced +0.005 ns
+     - Pass 6
    * - port registers from the mean clock arrival at ss
-     - full 0.83 ns on 14 registers of bank 3 against 0.5, reduced passes
-     - Pass 4
+     - full 0.521 ns on 6 registers of bank 3 against 0.5, reduced passes (0.46 ns)
+     - Pass 6
    * - clock-pin slew at tt
-     - full 519 ps on 203 pins, reduced 553 ps on 210 pins, against 150 ps
-     - Pass 4
+     - full 393 ps on 100 pins, reduced 373 ps on 74 pins, against 150 ps
+     - Pass 6
    * - pins over the 1.0 ns slew limit at ss
-     - full 68 (worst 1.39 ns), reduced 59 (worst 1.20 ns)
-     - Pass 4
+     - full 18 (worst 1.35 ns), reduced 4 (worst 1.11 ns)
+     - Pass 6
    * - SRAM outputs over their capacitance limit
-     - one in each outline (36.8 fF and 72.2 fF against 27.6 fF)
-     - Pass 4
+     - none in either outline
+     - Pass 6
    * - nets over the antenna rule
      - 0 in both
-     - Pass 4
+     - Pass 6
    * - ``clk`` register spread (scripts/check_clocks.py)
-     - full 1.387 ns at ss against 1.0 and 0.433 ns at ff against 0.4, reduced
-       passes; three SRAM clock pins up to 0.028 ns ahead of their bank at
-       ff in both
-     - Pass 4
+     - full 1.535 ns at ss against 1.0 and 0.584 ns at ff against 0.4,
+       ``aclk`` 1.009 ns at ss, one SRAM clock pin 0.026 ns ahead of its
+       bank at ss; reduced 1.564 ns at ss and 0.562 ns at ff, ``aclk`` 1.056 ns at ss, SRAM pins pass
+     - Pass 6
 
 What was not run
 ----------------
 
 - No chip-level timing was run with these views, and the block has not been
   timed flat inside a chip.
-- The views of both pass-4 outlines were built and read back in the run
-  record "Views 2: hand-off views of both pass-4 outlines"; nothing more was
+- The views of both pass-6 outlines were built and read back in the run
+  record "Views 3: hand-off views of both pass-6 outlines"; nothing more was
   done with them.
 - Density DRC was not checked, and LVS treats the SRAMs as black boxes.
 - Only static IR drop was analysed, with the supply ideal at the met5 pins.

@@ -161,3 +161,48 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - not run
      - not measured
+   * - :doc:`pass-05-clock-slew`, pass 5, full outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit 14408e6)
+     - GDS and whole sign-off run
+     - +0.112 (sign-off, extracted)
+     - 0
+     - +0.042 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4844
+   * - :doc:`pass-05-clock-slew`, pass 5, reduced outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit 14408e6)
+     - GDS and whole sign-off run
+     - +0.153 (sign-off, extracted)
+     - 0
+     - +0.082 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4904
+   * - :doc:`pass-05-clock-slew`, pass 6, full outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit 3d02497)
+     - GDS and whole sign-off run
+     - +0.009 (sign-off, extracted)
+     - 0
+     - +0.040 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4900
+   * - :doc:`pass-05-clock-slew`, pass 6, reduced outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit 3d02497)
+     - GDS and whole sign-off run
+     - +0.062 (sign-off, extracted)
+     - 0
+     - +0.005 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4965
+   * - :doc:`views-03-pass-06`
+     - 0e76e58 (routes of commit 320bf01, repair of commit 3d02497)
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
