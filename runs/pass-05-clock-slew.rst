@@ -200,14 +200,19 @@ What is still open, and why
   long, beyond the read-clock leaf of bank 3. A buffer on a lone far load
   would only add a stage to it, since its wire stays on the driver. Those
   need repeaters along the trunk or a leaf of their own at the clock stage.
-- Electrical, full outline: a repair buffer on a 1.2 mm ``scan_en`` net in
-  the central channel (``wire9852``, 1.351 ns) and 15 clock gate SCE pins
-  of banks 1 and 2 at 1.000 to 1.008 ns. The flow's own reports read 1.27
-  to 1.35 ns on that buffer at the start of every pass, yet
-  ``repair_design`` leaves it. The likely cause, not confirmed, is that
-  the repair judges the net on its Steiner estimate on met3 and met4,
-  while the route detours on met1. The reduced outline has four pins over
-  the limit, on the matching net (``wire9584``, 1.113 ns).
+- Electrical, full outline: a repair buffer (``wire9852``, 1.351 ns) at
+  the end of a 1.2 mm net in the central channel that carries the inverted
+  ``test_mode`` (from ``test_mode`` through its input buffer, an inverter
+  and two buffers), and 15 clock gate SCE pins of banks 1 and 2, on the
+  ``scan_en`` distribution, at 1.000 to 1.008 ns. The pass-4 record named
+  the first net a ``scan_en`` net; tracing it back to its port shows
+  ``test_mode``. The flow's own reports read 1.27 to 1.35 ns on that
+  buffer at the start of every pass, yet ``repair_design`` leaves it. Read
+  on the final database, the net's placement estimate gives 0.443 ns at
+  ss, under the repair's 0.6 ns target, while the extracted net carries
+  0.38 pF of wire and 1.351 ns, so the repair, which sizes and buffers on
+  its own estimate, sees nothing to do. The reduced outline has four pins
+  over the limit, on the matching net (``wire9584``, 1.113 ns).
 - check_clocks.py: the split sized up every plain driver of the nets over
   the target, the earliest ``clk`` register now arrives 0.26 ns earlier,
   and the ``clk`` spread at ss grew from 1.369 to 1.535 ns on the full

@@ -70,10 +70,11 @@ Open (each in signoff/pending with its figure and cause):
   synchronizers on an `aclk` leaf, and long register rows beyond a
   read-clock leaf);
 - electrical: slew over 1.0 ns on 18 pins at ss in the full outline (worst
-  1.35 ns, a repair buffer on a 1.2 mm `scan_en` net in the central channel
-  that `repair_design` leaves, likely because it judges the net on its
-  Steiner estimate, and 15 clock gate SCE pins at 1.000 to 1.008 ns) and on
-  4 pins of the matching net in the reduced outline (1.11 ns);
+  1.35 ns, a repair buffer on a 1.2 mm net of the inverted `test_mode` in
+  the central channel, whose placement estimate of 0.44 ns `repair_design`
+  takes for the routed 1.35 ns, and 15 clock gate SCE pins at 1.000 to
+  1.008 ns) and on 4 pins of the matching net in the reduced outline
+  (1.11 ns);
 - check_clocks.py: the full outline's `clk` registers spread 1.535 ns at
   ss and 0.584 ns at ff (limits 1.0 and 0.4), `aclk` 1.009 ns at ss, and
   one SRAM clock pin 0.026 ns ahead of its bank at ss; the reduced outline
