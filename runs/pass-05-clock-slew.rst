@@ -69,19 +69,24 @@ setup miss at sign-off::
 
 The second pass had hung the late ``bank_clear_addr`` leaf's delay cells on
 a net that the first pass split, and its own setup repair read that net's
-old wires. The leaf arrived 1.0 ns before the mean instead of 0.3 ns
-after. The repair now runs three passes: two that mend the clocks and
-repair, and a last one that repairs only, on a fresh extraction. The first two passes of pass 6 ran
-from a copy of the flow of commit 725112a in build folders of their own,
-and the last pass at commit 3d02497 on the second pass's database (written
-as ``eco`` by the two-pass flow and renamed ``eco2``). The first two passes
-of commit 3d02497 run the same code.
+old wires. The capture register of that path arrived 0.71 ns before the
+mean at sign-off. The repair now runs three passes: two that mend the
+clocks and repair, and a last one that repairs only, on a fresh
+extraction, after giving a delay cell to each ungated leaf that the clock
+edits left more than 0.3 ns early::
+
+  eco: clknet_leaf_12_clk 0.468 ns early, sky130_fd_sc_hd__clkdlybuf4s18_1 added
+
+The first two passes of pass 6 ran from a copy of the flow of commit
+725112a in build folders of their own, and the last pass at commit 3d02497
+on the second pass's database (written as ``eco`` by the two-pass flow and
+renamed ``eco2``). The first two passes of commit 3d02497 run the same
+code.
 
 Results
 -------
 
-Pass 5 ran at commit 14408e6 and pass 6 at commit 3d02497 (the plan's
-text at commit 4152d81), both on the routes of commit 320bf01 and the RTL
+Pass 5 ran at commit 14408e6 and pass 6 at commit 3d02497, both on the routes of commit 320bf01 and the RTL
 of commit 0e76e58. Each outline had a whole ``signoff run --record``.
 
 .. list-table::
