@@ -150,7 +150,8 @@ of commit 0e76e58. Each outline had a whole ``signoff run --record``.
 
 Sign-off verdicts: pass 6 of the full outline passed 27 checks, among them
 slack, antenna, drc, lvs, routing, ir, power and goals, with clocks and
-electrical open. The reduced outline passed 28, frozen among them, with the same two open. The pass-5 runs had the same verdicts (27 and 28
+electrical open. The reduced outline passed 28, frozen among them, with
+the same two open. The pass-5 runs had the same verdicts (27 and 28
 passed). runs/signoff.csv holds the pass-6 figures of both outlines.
 
 Own checks on pass 6: check_floorplan.py, scan_shift.py (all eight chains)
