@@ -86,8 +86,9 @@ code.
 Results
 -------
 
-Pass 5 ran at commit 14408e6 and pass 6 at commit 3d02497, both on the routes of commit 320bf01 and the RTL
-of commit 0e76e58. Each outline had a whole ``signoff run --record``.
+Pass 5 ran at commit 14408e6 and pass 6 at commit 3d02497, both on the
+routes of commit 320bf01 and the RTL of commit 0e76e58. Each outline had a
+whole ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
