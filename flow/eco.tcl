@@ -5,6 +5,7 @@ source flow/parasitics.tcl
 source flow/stage_report.tcl
 source flow/clock_balance.tcl
 source flow/eco_clock.tcl
+source flow/eco_nets.tcl
 set ::clock_tree_built 1
 # Each pass reads the database and SPEFs of the stage before it
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "droute"}]
@@ -128,59 +129,74 @@ proc antenna_rounds {label} {
 # Record the routed design
 record_design
 
-# Mend the clock leaves on the extracted wires
-# Detailed routing left one ungated leaf 1.0 ns after the mean at sign-off,
-# 0.45 ns more than the global route's estimate, SRAM clock pins up to
-# 0.3 ns ahead of their bank's registers, and clock pins over the slew limit.
+# Choose the pass
+# The first two passes mend the clock leaves and repair, the third repairs
+# only, and the last repeats slow signal nets on the third's extracted wires.
 set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
-if {$eco_clocks} {
-  hang_late_leaves
-  gather_leaves
-  delay_early_srams
-  split_clock_nets
+set eco_nets [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : 0}]
+
+if {$eco_nets} {
+  # Repeat the slow signal nets, with the test controls free
+  # Under case analysis the nets of scan_en and test_mode carry no slew,
+  # but sign-off measures them.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  split_slow_nets
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  route_changes "$eco_output slow nets"
+  antenna_rounds "$eco_output slow nets"
 } else {
-  delay_early_leaves
+  # Mend the clock leaves on the extracted wires
+  # Detailed routing left one ungated leaf 1.0 ns after the mean at sign-off,
+  # 0.45 ns more than the global route's estimate, SRAM clock pins up to
+  # 0.3 ns ahead of their bank's registers, and clock pins over the slew limit.
+  if {$eco_clocks} {
+    hang_late_leaves
+    gather_leaves
+    delay_early_srams
+    split_clock_nets
+  } else {
+    delay_early_leaves
+  }
+
+  # Buffer the SRAM outputs over their capacitance limit
+  # A bank's read register 35 um from its macro still loaded the output with
+  # 37 fF against its limit of 27.6 fF where the route detoured, and
+  # repair_design leaves macro outputs alone. Each SRAM output over the limit
+  # gets a buffer at its pin.
+  set report $build_dir/reports/${eco_output}_sram_caps.rpt
+  tee -file $report -quiet {report_check_types -max_capacitance -violators}
+  set report_file [open $report r]
+  set sram_pins [regexp -all -inline -line {^\S+u_macro/dout\S+} [read $report_file]]
+  close $report_file
+  set sram_buffers 0
+  foreach pin_name [lsort -unique $sram_pins] {
+    lassign [split $pin_name /] inst_name mterm_name
+    set iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $mterm_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_nets -of_objects [get_pins [$iterm getName /]]] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name eco_sram_output_$sram_buffers -net_name eco_sram_output_net_$sram_buffers
+    incr sram_buffers
+  }
+  puts "eco: $sram_buffers SRAM outputs buffered at their pins"
+
+  # Repair slew and capacitance, then setup, then hold, with the scan enable free
+  # The slew margin covers the step from the flow's nominal extraction to the
+  # slow corner's maximum RC at sign-off. Under case analysis the scan enable's
+  # own nets carry no slew, and sign-off found 1.7 ns on them.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  # Repair slew and capacitance again after hold
+  # A hold delay cell placed at a port drove the port's input buffer 1.1 mm
+  # away, 175 fF against its limit of 101 fF.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  route_changes "$eco_output repair"
+  antenna_rounds "$eco_output repair"
 }
-
-# Buffer the SRAM outputs over their capacitance limit
-# A bank's read register 35 um from its macro still loaded the output with
-# 37 fF against its limit of 27.6 fF where the route detoured, and
-# repair_design leaves macro outputs alone. Each SRAM output over the limit
-# gets a buffer at its pin.
-set report $build_dir/reports/${eco_output}_sram_caps.rpt
-tee -file $report -quiet {report_check_types -max_capacitance -violators}
-set report_file [open $report r]
-set sram_pins [regexp -all -inline -line {^\S+u_macro/dout\S+} [read $report_file]]
-close $report_file
-set sram_buffers 0
-foreach pin_name [lsort -unique $sram_pins] {
-  lassign [split $pin_name /] inst_name mterm_name
-  set iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $mterm_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_nets -of_objects [get_pins [$iterm getName /]]] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name eco_sram_output_$sram_buffers -net_name eco_sram_output_net_$sram_buffers
-  incr sram_buffers
-}
-puts "eco: $sram_buffers SRAM outputs buffered at their pins"
-
-# Repair slew and capacitance, then setup, then hold, with the scan enable free
-# The slew margin covers the step from the flow's nominal extraction to the
-# slow corner's maximum RC at sign-off. Under case analysis the scan enable's
-# own nets carry no slew, and sign-off found 1.7 ns on them.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
-# Repair slew and capacitance again after hold
-# A hold delay cell placed at a port drove the port's input buffer 1.1 mm
-# away, 175 fF against its limit of 101 fF.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-set_case_analysis 0 [get_ports scan_en]
-route_changes "$eco_output repair"
-antenna_rounds "$eco_output repair"
-
 
 # Route the nets of the last violations afresh
 # A few shorts at the pins of new cells outlast the router's own rounds.

@@ -74,7 +74,7 @@ proc hang_late_leaves {} {
 }
 
 # Delay the leaves of early ungated registers
-# The last pass reads the routed arrivals of the clock edits before it. A
+# The third pass reads the routed arrivals of the clock edits before it. A
 # leaf hung higher on a net that was split in the same pass came out 0.7 ns
 # early, since that pass read the net's old wires. Each ungated leaf more
 # than eco_late_leaf ahead of the mean gets the longest delay cell that

@@ -57,7 +57,7 @@ SCAN_FILES := flow/setup.tcl flow/scan.tcl $(FLOW_SDC)
 CTS_FILES := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 DROUTE_FILES := flow/setup.tcl flow/droute.tcl flow/stage_report.tcl $(FLOW_SDC)
-ECO_FILES := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
+ECO_FILES := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_nets.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 FINAL_FILES := flow/setup.tcl flow/parasitics.tcl flow/finish.tcl flow/stage_report.tcl flow/clock_spread.tcl $(FLOW_SDC)
 
 # Print the settings lines of a stage, without comments
@@ -183,10 +183,12 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 # a session of its own, because extraction in the repair session corrupts
 # the wires that the router then patches (DRT-1010). The first two passes
 # mend the clock tree and repair, each on the extracted wires of the pass
-# before. The last pass repairs only, since the nets that a clock edit
+# before. The third pass repairs only, since the nets that a clock edit
 # changes keep their old wires until the next extraction, and the setup
 # repair of the same pass then reads clock arrivals that are not the
-# routed ones.
+# routed ones. The last pass repeats the signal nets whose extracted slew
+# is still over the target, which repair_design, working on the placement
+# estimate of a net, leaves.
 $(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
 	$(call run_logged,extract_droute,env EXTRACT_STAGE=droute $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_logged,eco1,env THREADS=$(ECO_THREADS) ECO_INPUT=droute ECO_OUTPUT=eco1 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
@@ -197,9 +199,14 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco1.odb
 	$(call run_logged,eco2,env THREADS=$(ECO_THREADS) ECO_INPUT=eco1 ECO_OUTPUT=eco2 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
 	@grep "^eco:" $(LOG_DIR)/eco2.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco2.odb
+$(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb
 	$(call run_logged,extract_eco2,env EXTRACT_STAGE=eco2 $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco,env THREADS=$(ECO_THREADS) ECO_INPUT=eco2 ECO_OUTPUT=eco ECO_CLOCKS=0 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
+	$(call run_logged,eco3,env THREADS=$(ECO_THREADS) ECO_INPUT=eco2 ECO_OUTPUT=eco3 ECO_CLOCKS=0 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
+	@grep "^eco:" $(LOG_DIR)/eco3.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco3.odb
+	$(call run_logged,extract_eco3,env EXTRACT_STAGE=eco3 $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_logged,eco,env THREADS=$(ECO_THREADS) ECO_INPUT=eco3 ECO_OUTPUT=eco ECO_NETS=1 $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/eco.tcl)
 	@grep "^eco:" $(LOG_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.md5

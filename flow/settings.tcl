@@ -218,7 +218,7 @@ set eco_cleanup_rounds 3
 # next round. Three rounds left one net on the reduced outline.
 set eco_antenna_rounds 5
 # Ungated leaves later than this after the mean clk arrival, in ns, are hung
-# higher, and in the last pass those earlier by as much get a delay cell.
+# higher, and in the third pass those earlier by as much get a delay cell.
 # Port registers may stand 0.5 ns from it.
 set eco_late_leaf 0.3
 # Leaf buffers whose registers all lie further than this, in um, move to
@@ -247,6 +247,16 @@ set eco_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set eco_clock_driver sky130_fd_sc_hd__clkbuf_16
 # SRAM outputs over their capacitance limit get this buffer at the pin.
 set eco_sram_output_buffer sky130_fd_sc_hd__buf_4
+# The last pass repeats signal nets whose extracted slew at ss passes
+# eco_net_slew, in ns, against sign-off's limit of 1.0. The flow's
+# extraction gave the same slew as sign-off's on the nets over the limit
+# (1.351 ns on both), and the margin covers the fill and the router's
+# patches. Loads further than eco_net_reach from their driver, in um, get a
+# repeater for each group of loads within eco_net_group of the farthest.
+set eco_net_slew 0.9
+set eco_net_reach 300
+set eco_net_group 150
+set eco_net_buffer sky130_fd_sc_hd__buf_8
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -1,0 +1,77 @@
+# Signal net repair on the extracted wires
+
+# Repeat the signal nets that the extracted wires show over the slew target
+# repair_design judges a net by its placement estimate. A 1.2 mm net of the
+# inverted test_mode came out at 0.44 ns of slew at ss there, but routed
+# mostly on met1 and met2 it gave 1.35 ns at sign-off, and the scan_en net
+# that the last repair rebuilt went from 0.97 to 1.01 ns. Each net over
+# eco_net_slew at a load gets a repeater halfway along the way to every
+# group of loads beyond eco_net_reach, so that each wire left is about half
+# as long and its RC slew about a quarter. Clock nets are left to the clock
+# edits, and nets driven by a port to their input buffers.
+proc split_slow_nets {} {
+  set reach [ord::microns_to_dbu $::eco_net_reach]
+  set group_size [ord::microns_to_dbu $::eco_net_group]
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[net_driver $net] eq ""} continue
+    set slew [load_slew $net]
+    if {$slew > $::eco_net_slew} {
+      lappend nets $net
+      puts "eco: [$net getName] [format %.3f $slew] ns at ss"
+    }
+  }
+
+  set count 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+      }
+    }
+
+    # Sort the loads beyond reach by distance, farthest first
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $distance $iterm $x $y]
+      }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+
+    # Group them around the farthest load left, and repeat each group halfway
+    while {[llength $far]} {
+      lassign [lindex $far 0] distance seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load distance iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_size} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+      }
+      set half_x [expr {($driver_x + $sum_x / [llength $group]) / 2}]
+      set half_y [expr {($driver_y + $sum_y / [llength $group]) / 2}]
+      set pins [lmap load $group {get_pins [[lindex $load 1] getName /]}]
+      insert_buffer -buffer_cell $::eco_net_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $half_x] [ord::dbu_to_microns $half_y]] \
+        -buffer_name eco_net_repeater_$count -net_name eco_net_repeater_net_$count
+      incr count
+    }
+  }
+  puts "eco: [llength $nets] signal nets over [format %.2f $::eco_net_slew] ns of slew, $count repeaters added"
+}
