@@ -236,6 +236,40 @@ proc load_slew {net} {
   return $worst
 }
 
+# Group the loads of a net that lie beyond reach of its driver
+# Loads are taken farthest first, and each group holds the loads within
+# group_size of the farthest load left. Distances are in database units.
+proc far_load_groups {net driver_x driver_y reach group_size} {
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      lappend far [list $distance $iterm $x $y]
+    }
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+
+  set groups {}
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load distance iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_size} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    lappend groups $group
+  }
+  return $groups
+}
+
 # Buffer the far groups of loads on clock nets over the slew target
 # Leaves hung higher, read clocks that serve the fit engine's load registers
 # and reset synchronizers far from their leaf left clock pins up to 0.52 ns
@@ -265,33 +299,9 @@ proc split_clock_nets {} {
     set master [[$driver getMaster] getName]
     set is_gate [string match $::clock_gate_pattern $master]
 
-    # Sort the loads beyond reach by distance, farthest first
+    # Buffer each group of far loads
     lassign [[$driver findITerm [expr {$is_gate ? "GCLK" : "X"}]] getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $reach} {
-        lappend far [list $distance $iterm $x $y]
-      }
-    }
-    set far [lsort -integer -decreasing -index 0 $far]
-
-    # Group them around the farthest load left, and buffer each group
-    while {[llength $far]} {
-      lassign [lindex $far 0] distance seed seed_x seed_y
-      set group {}
-      set rest {}
-      foreach load $far {
-        lassign $load distance iterm x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_size} {
-          lappend group $load
-        } else {
-          lappend rest $load
-        }
-      }
-      set far $rest
+    foreach group [far_load_groups $net $driver_x $driver_y $reach $group_size] {
       if {[llength $group] < $::eco_clock_group_loads} continue
       set sum_x 0
       set sum_y 0

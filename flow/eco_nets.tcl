@@ -25,39 +25,14 @@ proc split_slow_nets {} {
 
   set count 0
   foreach net $nets {
-    set driver [net_driver $net]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found driver_x driver_y
       }
     }
 
-    # Sort the loads beyond reach by distance, farthest first
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $reach} {
-        lappend far [list $distance $iterm $x $y]
-      }
-    }
-    set far [lsort -integer -decreasing -index 0 $far]
-
-    # Group them around the farthest load left, and repeat each group halfway
-    while {[llength $far]} {
-      lassign [lindex $far 0] distance seed seed_x seed_y
-      set group {}
-      set rest {}
-      foreach load $far {
-        lassign $load distance iterm x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_size} {
-          lappend group $load
-        } else {
-          lappend rest $load
-        }
-      }
-      set far $rest
+    # Repeat each group of far loads halfway
+    foreach group [far_load_groups $net $driver_x $driver_y $reach $group_size] {
       set sum_x 0
       set sum_y 0
       foreach load $group {
