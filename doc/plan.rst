@@ -479,14 +479,26 @@ against the 150 ps limit, gets a clkbuf_8 beside each group of three or
 more loads beyond 120 um of its driver, and a plain buffer driver is sized
 up to clkbuf_16.
 
-The repair runs three times, each time on the wires that the pass before
+The repair runs four times, each time on the wires that the pass before
 it extracted. The first two passes mend the trees as above and then
 repair. A net changed by a clock edit keeps its old wires until the next
 extraction, so the setup repair of the same pass reads clock arrivals that
-are not the routed ones. The last pass therefore leaves the trees alone,
+are not the routed ones. The third pass therefore leaves the trees alone,
 except that an ungated leaf more than 0.3 ns ahead of the mean gets the
 longest delay cell that does not make it late, and then repairs slew,
 capacitance, setup and hold.
+
+The slew repair judges a net by its placement estimate, which does not see
+a long net that the router put on met1 and met2. A 1.2 mm net of the
+inverted ``test_mode`` was estimated at 0.44 ns of slew at ss and measured
+1.35 ns at sign-off, against the 1.0 ns limit. The last pass reads the
+third pass's extracted wires and gives every signal net whose slew at a
+load passes 0.9 ns a repeater (buf_8) halfway to each group of loads
+beyond 300 um of its driver, which leaves each wire about half as long and
+its RC slew about a quarter. The flow's extraction and sign-off's gave the
+same slew on the nets over the limit, so the 10% margin covers only the
+fill and the router's patches. The last pass repairs nothing else, since
+the nets that it changes would keep their old wires in the same session.
 
 Floorplan
 ---------

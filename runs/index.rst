@@ -206,3 +206,39 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      -
      -
      -
+   * - :doc:`pass-07-slow-nets`, full outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit fd15f05)
+     - GDS and whole sign-off run
+     - +0.007 (sign-off, extracted)
+     - 0
+     - +0.034 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4901
+   * - :doc:`pass-07-slow-nets`, reduced outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit fd15f05)
+     - GDS and whole sign-off run
+     - +0.060 (sign-off, extracted)
+     - 0
+     - +0.005 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4966
+   * - :doc:`trial-08-clock-repeaters`, full outline
+     - 0e76e58 (routes of commit 320bf01, repair of commit fd15f05 with halfway clock repeaters)
+     - third repair pass, stopped by DRT-1231
+     - -0.152 (flow, second pass's extraction)
+     - -0.452
+     - -0.333 (flow, ff)
+     - 0
+     -
+     -
+   * - :doc:`views-04-pass-07`
+     - 0e76e58 (routes of commit 320bf01, repair of commit fd15f05)
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -

@@ -12,8 +12,8 @@ memory).
 
 ![Routed mpc](doc/images/mpc_routed.png)
 
-The picture is the routed full outline of pass 6 in
-[runs/pass-05-clock-slew.rst](runs/pass-05-clock-slew.rst), drawn on
+The picture is the routed full outline of pass 7 in
+[runs/pass-07-slow-nets.rst](runs/pass-07-slow-nets.rst), drawn on
 met2 (red), met3 (green) and met4 (blue) with the SRAM macros in red. The
 fit engine fills the band at the top left, west of the shape memory, and
 the met4 supply straps give the even vertical lines. It is made by
@@ -25,8 +25,8 @@ the met4 supply straps give the even vertical lines. It is made by
 The design is not signed off. Both outlines were taken from the frozen
 netlist to a routed GDS and judged by a whole `signoff run --record`.
 Every layout figure below comes from the routes of commit 320bf01 and the
-repair on the routed database of commit 3d02497, on the RTL of commit
-0e76e58 (pass 6 in [runs/pass-05-clock-slew.rst](runs/pass-05-clock-slew.rst));
+repair on the routed database of commit fd15f05, on the RTL of commit
+0e76e58 (pass 7 in [runs/pass-07-slow-nets.rst](runs/pass-07-slow-nets.rst));
 the earlier passes are listed in [runs/index.rst](runs/index.rst). The
 release runs of release 1.0 were made on the pass-4 databases
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
@@ -46,7 +46,8 @@ Closed:
   that must fail; the proofs cover the blocks around each mutant with every
   other input free and `scan_en` at 0, not the whole netlist);
 - in both outlines sign-off passes slack (setup and hold at every corner
-  in both modes), antenna, design, size, structure, equiv, rtl, bench,
+  in both modes), electrical (no pin over the 1.0 ns slew limit, worst
+  0.77 and 0.81 ns), antenna, design, size, structure, equiv, rtl, bench,
   coverage, mutants, gatesim, crossings, placement, macros, grid, routing
   (0 router violations), power, ir (0.05%), drc (0), lvs, corners,
   parasitics, sdc, constrained, exceptions and goals (both die-area
@@ -61,24 +62,18 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause):
 
-- clocks, full outline: 6 port registers of bank 3 stand 0.521 ns from the
+- clocks, full outline: 6 port registers of bank 3 stand 0.518 ns from the
   mean clock arrival at ss (limit 0.5 ns), since bank 3's clock gates hang
   500 um from their branch buffer;
-- clocks, both outlines: clock-pin slew at tt up to 393 and 373 ps
-  against 150 ps on 100 and 74 of 7,581 pins (far loads that the
-  repair's split does not reach: lone far loads such as the reset
-  synchronizers on an `aclk` leaf, and long register rows beyond a
-  read-clock leaf);
-- electrical: slew over 1.0 ns on 18 pins at ss in the full outline (worst
-  1.35 ns, a repair buffer on a 1.2 mm net of the inverted `test_mode` in
-  the central channel, whose placement estimate of 0.44 ns `repair_design`
-  takes for the routed 1.35 ns, and 15 clock gate SCE pins at 1.000 to
-  1.008 ns) and on 4 pins of the matching net in the reduced outline
-  (1.11 ns);
-- check_clocks.py: the full outline's `clk` registers spread 1.535 ns at
-  ss and 0.584 ns at ff (limits 1.0 and 0.4), `aclk` 1.009 ns at ss, and
-  one SRAM clock pin 0.026 ns ahead of its bank at ss; the reduced outline
-  spreads 1.564 ns at ss and 0.562 ns at ff, with `aclk` at 1.056 ns;
+- clocks, both outlines: clock-pin slew at tt up to 393 and 377 ps
+  against 150 ps on 100 and 74 of 7,581 pins (bank read-clock leaves and
+  branch nets that carry 0.2 to 0.3 pF of wire to a lone load or a split
+  buffer 450 to 550 um away, so that every register on the net is slow);
+- check_clocks.py: the full outline's `clk` registers spread 1.545 ns at
+  ss and 0.588 ns at ff (limits 1.0 and 0.4), `aclk` 1.009 ns at ss and
+  0.301 ns after `clk` (limit 0.300), and one SRAM clock pin 0.026 ns
+  ahead of its bank at ss; the reduced outline spreads 1.564 ns at ss and
+  0.563 ns at ff, with `aclk` at 1.056 ns;
 - the four-state simulation runs on netlists only, because Icarus 13
   cannot elaborate rtl/mpc_fit_engine.sv (an unpacked array assigned by
   generate index and read in another generate block);
@@ -86,7 +81,9 @@ Open (each in signoff/pending with its figure and cause):
 
 The clock tree has had six attempts (runs cts-01 to cts-03, passes 3, 4
 and 6), and these clock items stay on the pending list with their best
-figures and causes.
+figures and causes. The electrical class was closed in pass 7 by a last
+repair pass that puts repeaters on the signal nets whose extracted slew
+is over the target.
 
 The block is flat, so there is no hierarchy to time flat. The SDCs set no
 slew limit on clock paths, so no clock-slew script is needed; sign-off's
@@ -95,28 +92,28 @@ clocks check reads the clock-pin slew at tt, and its electrical check the
 
 ## Targets
 
-Layout figures are sign-off's on the routed databases of pass 6 in
-runs/pass-05-clock-slew.rst (routes of commit 320bf01, repair of commit
-3d02497, RTL of commit 0e76e58). Paths and power that touch the SRAMs rest
+Layout figures are sign-off's on the routed databases of pass 7 in
+runs/pass-07-slow-nets.rst (routes of commit 320bf01, repair of commit
+fd15f05, RTL of commit 0e76e58). Paths and power that touch the SRAMs rest
 on their typical-only Liberty and are estimates.
 
 | Target (statement of work) | Full outline | Reduced outline |
 |---|---|---|
-| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | met: +0.009 ns at ss, +1.309 at tt, +1.863 at ff, both modes | met: +0.062 ns at ss, +1.302 at tt, +1.848 at ff, both modes |
-| hold, 50 ps uncertainty, at every corner | met: +0.224 ss, +0.095 tt, +0.040 ff, both modes | met: +0.094 ss, +0.038 tt, +0.005 ff, both modes |
-| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 293 ps after `clk` at ss | timed as synchronous; `aclk` mean 143 ps after `clk` at ss |
+| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | met: +0.007 ns at ss, +1.307 at tt, +1.862 at ff, both modes | met: +0.060 ns at ss, +1.300 at tt, +1.847 at ff, both modes |
+| hold, 50 ps uncertainty, at every corner | met: +0.210 ss, +0.086 tt, +0.034 ff, both modes | met: +0.094 ss, +0.038 tt, +0.005 ff, both modes |
+| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 301 ps after `clk` at ss | timed as synchronous; `aclk` mean 143 ps after `clk` at ss |
 | modes func and scan shift at 25 MHz | two SDCs; sdc, constrained and exceptions pass | the same SDCs; the same checks pass |
 | full scan, clock gating throughout | 7,581 scan flops in eight chains, flushed by scan_shift.py; 217 clock gates | the same, flushed by scan_shift.py |
-| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | budgets met; port registers 0.52 ns from the mean at ss (limit 0.5) | budgets met; port registers within 0.46 ns, passes |
+| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | budgets met; port registers 0.518 ns from the mean at ss (limit 0.5) | budgets met; port registers within 0.465 ns, passes |
 | outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um, 42.5%, die 7,469,702 um2 (goal 7,448,000 to 7,598,000) | core 2,081.04 x 3,092.64 um, 48.5%, die 6,544,226 um2 (goal 6,525,000 to 6,657,000) |
 | west, north, south pin rules, no east pins; same pins in both outlines | check_floorplan.py passes | check_floorplan.py and compare_pins.py pass |
-| signal routing met1 to met4, met5 for supply | 3.02 m, DRC 0, LVS clean, no antenna net | 3.06 m, DRC 0, LVS clean, no antenna net |
+| signal routing met1 to met4, met5 for supply | 3.02 m, DRC 0, LVS clean, no antenna net, no pin over the 1.0 ns slew limit | 3.07 m, DRC 0, LVS clean, no antenna net, no pin over the slew limit |
 | static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 137.7 mW | 0.05% (0.91 mV) at 139.1 mW |
 | eight bin updates per cycle | 8.00 (bench_bin_updates_per_cycle) | same netlist |
 | one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (bench_fit_cycles), `FIT_BINS` = 1 | same netlist |
 | all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | same netlist |
 | about 38,000 cells | 36,933 synthesized, 35,457 cells at sign-off without buffers and ties | 36,933 synthesized |
-| sign-off | not signed off: clocks and electrical open | not signed off: clocks and electrical open |
+| sign-off | not signed off: clocks open | not signed off: clocks open |
 
 ## Release
 
@@ -126,7 +123,7 @@ outlines, with `signoff run --release` on each configuration
 the open clocks and electrical classes (28 and 29 checks pass), so the
 release is delivered from the best routed databases and is not signed off.
 A single `make signoff` from a clean checkout was not run for it. The
-later pass-6 databases, which the targets above describe, were signed off
+later pass-7 databases, which the targets above describe, were signed off
 with `--record` but not released again.
 
 ## Using the repository
@@ -140,7 +137,7 @@ with `--record` but not released again.
 | `make early` | sign-off's early check of the constraints and taps on the placed database |
 | `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS |
 | `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
-| `make eco` | repair on the routed database in three passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the last pass repairs only; `make final` builds from it |
+| `make eco` | repair on the routed database in four passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the last puts repeaters on signal nets whose extracted slew is over the target; `make final` builds from it |
 | `make signoff` | for each outline the flow to GDS from a clean checkout, the whole `signoff run` and `make own-checks`, then compare_pins.py on the two final DEFs; fails where one fails |
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
