@@ -71,8 +71,12 @@ stamps rewritten. A rebuild from a clean checkout was not run::
   eco: eco slow nets, 5 cells added, 0 moved, 0 resized, 7 nets changed
   eco: 0 router violations
 
-The reduced outline took 5 repeaters on its three nets and one antenna
-round. The pass took 281 s on the full outline.
+The reduced outline took 5 repeaters on its three nets and two antenna
+rounds. The pass took 281 s on the full outline. After the runs, the
+grouping of far loads that the clock-net split and the new pass share was
+moved into one procedure (commit 493746e). It issues the same commands in
+the same order, so the stamps of both build folders were rewritten again
+rather than the four passes rerun.
 
 Results
 -------
