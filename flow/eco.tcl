@@ -155,6 +155,7 @@ if {$eco_nets} {
     delay_early_srams
     split_clock_nets
   } else {
+    size_late_gates
     delay_early_leaves
   }
 

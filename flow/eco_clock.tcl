@@ -113,6 +113,32 @@ proc delay_early_leaves {} {
   }
 }
 
+# Size up the clock gates of late register groups
+# Bank 3's gates hang 500 um from their branch buffer, whose 0.53 ns of
+# slew at ss left every register of the bank 0.42 to 0.68 ns after the
+# mean, and six of its port registers 0.518 ns from the mean against 0.5.
+# On that slew an sdlclkp_4 drives the bank's capture tree 38 ps sooner
+# than an sdlclkp_1. Each gate whose registers arrive more than
+# eco_late_leaf after the mean on average becomes the clock gate driver.
+# The nets stay as they were, so the repair that follows reads the new
+# arrivals on the extracted wires.
+proc size_late_gates {} {
+  set mean [mean_clock_arrival clk $::report_corner]
+  set master [lindex [get_lib_cells */$::clock_gate_driver] 0]
+  set count 0
+  dict for {gate entries} [gate_latencies] {
+    if {$gate eq ""} continue
+    set late [expr {[mean_latency $entries] - $mean}]
+    if {$late < $::eco_late_leaf} continue
+    set inst [$::block findInst $gate]
+    if {[[$inst getMaster] getName] eq $::clock_gate_driver} continue
+    replace_cell [get_cells [$inst getName]] $master
+    puts "eco: $gate [format %.3f $late] ns late, now $::clock_gate_driver"
+    incr count
+  }
+  puts "eco: $count clock gates sized up"
+}
+
 # Bring each leaf buffer to its registers
 # The tree builder places a leaf buffer at a branch point of its tree, which
 # left some 500 um from their registers, such as the fit engine's load
