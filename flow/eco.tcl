@@ -155,7 +155,6 @@ if {$eco_nets} {
     delay_early_srams
     split_clock_nets
   } else {
-    size_late_gates
     delay_early_leaves
   }
 
@@ -187,6 +186,14 @@ if {$eco_nets} {
   # own nets carry no slew, and sign-off found 1.7 ns on them.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+  # Size up the gates of late groups in the third pass
+  # A cell swapped before the pass's first insertion or repair left the
+  # parasitics estimator in an inconsistent state (EST-0104), so the swap
+  # follows the first slew repair.
+  if {!$eco_clocks} {
+    size_late_gates
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
