@@ -187,12 +187,12 @@ if {$eco_nets} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-  # Size up the gates of late groups in the third pass
+  # Size up the gates of late port registers in the third pass
   # A cell swapped before the pass's first insertion or repair left the
   # parasitics estimator in an inconsistent state (EST-0104), so the swap
   # follows the first slew repair.
   if {!$eco_clocks} {
-    size_late_gates
+    size_late_port_gates
   }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

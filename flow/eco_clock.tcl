@@ -113,30 +113,92 @@ proc delay_early_leaves {} {
   }
 }
 
-# Size up the clock gates of late register groups
+# Tell whether a register takes a port or drives one
+# Buffers, inverters and delay cells between the register and the port
+# count as wire.
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc is_port_register {inst} {
+  set data [$inst findITerm D]
+  set output [$inst findITerm Q]
+  if {$data eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  set net [$data getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![single_input $driver]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set nets [list [$output getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && $load ne $inst && [single_input $load]} {
+          foreach load_iterm [$load getITerms] {
+            if {[$load_iterm isOutputSignal]} {
+              lappend next [$load_iterm getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# Size up the clock gates of late port registers
 # Bank 3's gates hang 500 um from their branch buffer, whose 0.53 ns of
-# slew at ss left every register of the bank 0.42 to 0.68 ns after the
-# mean, and six of its port registers 0.518 ns from the mean against 0.5.
-# On that slew an sdlclkp_4 drives the bank's capture tree 38 ps sooner
-# than an sdlclkp_1. Each gate whose registers arrive more than
-# eco_late_leaf after the mean on average becomes the clock gate driver.
-# The nets stay as they were, so the repair that follows reads the new
-# arrivals on the extracted wires.
-proc size_late_gates {} {
+# slew at ss left six of its port registers 0.518 ns from the mean against
+# 0.5. On that slew an sdlclkp_4 drives the bank's capture tree 38 ps
+# sooner than an sdlclkp_1. Sizing every late gate of the bank loaded the
+# branch with their larger clock pins and gained only 3 ps, so only a gate
+# above a port register more than eco_late_port after the mean becomes the
+# clock gate driver. The nets stay as they were, so the repair that
+# follows reads the new arrivals on the extracted wires.
+proc size_late_port_gates {} {
   set mean [mean_clock_arrival clk $::report_corner]
   set master [lindex [get_lib_cells */$::clock_gate_driver] 0]
   set count 0
   dict for {gate entries} [gate_latencies] {
     if {$gate eq ""} continue
-    set late [expr {[mean_latency $entries] - $mean}]
-    if {$late < $::eco_late_leaf} continue
     set inst [$::block findInst $gate]
     if {[[$inst getMaster] getName] eq $::clock_gate_driver} continue
+    set late 0.0
+    foreach entry $entries {
+      lassign $entry iterm latency
+      if {$latency - $mean > $late && [is_port_register [$iterm getInst]]} {
+        set late [expr {$latency - $mean}]
+      }
+    }
+    if {$late < $::eco_late_port} continue
     replace_cell [get_cells [$inst getName]] $master
-    puts "eco: $gate [format %.3f $late] ns late, now $::clock_gate_driver"
+    puts "eco: $gate port register [format %.3f $late] ns late, now $::clock_gate_driver"
     incr count
   }
-  puts "eco: $count clock gates sized up"
+  puts "eco: $count clock gates of late port registers sized up"
 }
 
 # Bring each leaf buffer to its registers
