@@ -142,6 +142,13 @@ if {$eco_nets} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   split_slow_nets
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Size up the gates of late port registers
+  # The third pass's delay cells load the branches that they hang on, so
+  # lateness shows only on its extracted wires. A cell swapped before the
+  # session's first insertion or repair left the parasitics estimator in
+  # an inconsistent state (EST-0104), so the swap follows the repeaters.
+  size_late_port_gates
   route_changes "$eco_output slow nets"
   antenna_rounds "$eco_output slow nets"
 } else {
@@ -186,14 +193,6 @@ if {$eco_nets} {
   # own nets carry no slew, and sign-off found 1.7 ns on them.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-
-  # Size up the gates of late port registers in the third pass
-  # A cell swapped before the pass's first insertion or repair left the
-  # parasitics estimator in an inconsistent state (EST-0104), so the swap
-  # follows the first slew repair.
-  if {!$eco_clocks} {
-    size_late_port_gates
-  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 

@@ -176,8 +176,9 @@ proc is_port_register {inst} {
 # sooner than an sdlclkp_1. Sizing every late gate of the bank loaded the
 # branch with their larger clock pins and gained only 3 ps, so only a gate
 # above a port register more than eco_late_port after the mean becomes the
-# clock gate driver. The nets stay as they were, so the repair that
-# follows reads the new arrivals on the extracted wires.
+# clock gate driver. No repair follows. The nets keep their wires, and on
+# bank 3 the capture registers' other paths kept 0.17 ns of hold at ff and
+# 7 ns of setup at ss in a trial swap on the extracted wires.
 proc size_late_port_gates {} {
   set mean [mean_clock_arrival clk $::report_corner]
   set master [lindex [get_lib_cells */$::clock_gate_driver] 0]
