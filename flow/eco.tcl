@@ -142,15 +142,6 @@ if {$eco_nets} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   split_slow_nets
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-  # Size up the gates of late port registers
-  # Within the third pass, after its delay cells and slew repair, no port
-  # register read more than 0.45 ns late, yet its extracted wires gave bank
-  # 3's capture registers 0.521 ns, so the sizing reads those wires here. A
-  # cell swapped before the session's first insertion or repair left the
-  # parasitics estimator in an inconsistent state (EST-0104), so the swap
-  # follows the repeaters.
-  size_late_port_gates
   route_changes "$eco_output slow nets"
   antenna_rounds "$eco_output slow nets"
 } else {

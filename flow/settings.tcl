@@ -221,9 +221,6 @@ set eco_antenna_rounds 5
 # higher, and in the third pass those earlier by as much get a delay cell.
 # Port registers may stand 0.5 ns from it.
 set eco_late_leaf 0.3
-# In the last pass the gate above a port register later than this after the
-# mean, in ns, is sized up, which leaves room for the step to sign-off.
-set eco_late_port 0.45
 # Leaf buffers whose registers all lie further than this, in um, move to
 # them. A clkbuf_16 reached 165 ps of slew at tt on registers 360 um away.
 set eco_leaf_reach 200
