@@ -242,3 +242,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      -
      -
      -
+   * - :doc:`trial-09-port-gates`, both outlines
+     - 0e76e58 (routes of commit 320bf01, repair of commits d038d75 to 9c5fd91)
+     - GDS and sign-off; dropped (reduced port skew 0.524 ns)
+     - +0.007 full, +0.061 reduced (sign-off)
+     - 0
+     - +0.034 full, +0.005 reduced (sign-off, ff)
+     - 0
+     - 0
+     -

@@ -79,9 +79,12 @@ Open (each in signoff/pending with its figure and cause):
   generate index and read in another generate block);
 - no chip-level timing has been run with the hand-off views.
 
-The clock tree has had six attempts (runs cts-01 to cts-03, passes 3, 4
-and 6), and these clock items stay on the pending list with their best
-figures and causes. The electrical class was closed in pass 7 by a last
+The clock tree has had eight attempts (runs cts-01 to cts-03, passes 3, 4
+and 6, and trials 8 and 9, both dropped), and these clock items stay on
+the pending list with their best figures and causes. Their cause is now
+the clock stage itself: leaves and branches with long wires to far loads,
+which repair on the routed database cannot mend without unbalancing the
+tree. The electrical class was closed in pass 7 by a last
 repair pass that puts repeaters on the signal nets whose extracted slew
 is over the target.
 
