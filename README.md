@@ -28,7 +28,10 @@ Every layout figure below comes from the routes of commit 320bf01 and the
 repair on the routed database of commit fd15f05, on the RTL of commit
 0e76e58 (pass 7 in [runs/pass-07-slow-nets.rst](runs/pass-07-slow-nets.rst));
 the earlier passes are listed in [runs/index.rst](runs/index.rst). The
-release runs of release 1.0 were made on the pass-4 databases
+flow at the head issues the same commands as the one that built them
+(later flow commits only share code or were withdrawn), but no rebuild
+from a clean checkout has been run with it. The release runs of release
+1.0 were made on the pass-4 databases
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 **RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
