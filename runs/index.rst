@@ -251,3 +251,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      -
+   * - :doc:`release-1.1`
+     - a8b9201 (the pass-7 databases)
+     - release runs of both outlines
+     - +0.007 full, +0.038 reduced (sign-off)
+     - 0
+     - +0.034 full, +0.005 reduced (sign-off, ff)
+     - 0
+     - 0
+     - 0.4901 full, 0.4966 reduced

@@ -31,8 +31,8 @@ the earlier passes are listed in [runs/index.rst](runs/index.rst). The
 flow at the head issues the same commands as the one that built them
 (later flow commits only share code or were withdrawn), but no rebuild
 from a clean checkout has been run with it. The release runs of release
-1.0 were made on the pass-4 databases
-([runs/release-1.0.rst](runs/release-1.0.rst)).
+1.1 were made on these databases
+([runs/release-1.1.rst](runs/release-1.1.rst)).
 
 **RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
 called for an RTL change. An RTL change needs a reason from a report, a
@@ -123,14 +123,14 @@ on their typical-only Liberty and are estimates.
 
 ## Release
 
-Release 1.0 was run at commit 04ccb40, on the pass-4 databases of both
+Release 1.1 was run at commit a8b9201, on the pass-7 databases of both
 outlines, with `signoff run --release` on each configuration
-([runs/release-1.0.rst](runs/release-1.0.rst)). Both end SIGNOFF FAIL on
-the open clocks and electrical classes (28 and 29 checks pass), so the
-release is delivered from the best routed databases and is not signed off.
-A single `make signoff` from a clean checkout was not run for it. The
-later pass-7 databases, which the targets above describe, were signed off
-with `--record` but not released again.
+([runs/release-1.1.rst](runs/release-1.1.rst)). Both end SIGNOFF FAIL on
+the open clocks class alone (29 and 30 checks pass, electrical among
+them), so the release is delivered from the best routed databases and is
+not signed off. A single `make signoff` from a clean checkout was not run
+for it. Release 1.0 ([runs/release-1.0.rst](runs/release-1.0.rst)) was
+made on the pass-4 databases, with the electrical class also open.
 
 ## Using the repository
 
