@@ -28,6 +28,26 @@ global_route -start_incremental
 # estimate on every routed net.
 estimate_parasitics -placement
 read_corner_spefs $build_dir/$eco_input
+
+# Choose the pass
+# The first two passes mend the clock leaves and repair, the third repairs
+# only, and the fourth repeats slow signal nets on the third's extracted
+# wires. The fifth brings the port registers to their clock's mean, and the
+# last repairs again on the fifth's wires.
+set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
+set eco_nets [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : 0}]
+set eco_ports [expr {[info exists ::env(ECO_PORTS)] ? $::env(ECO_PORTS) : 0}]
+set eco_last [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : 0}]
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read, above before any parasitics. There it
+# picked a register 0.166 ns later at ff than the extracted wires give, so
+# hold repair took scan_in[2] to u_bank[0] as met by 0.134 ns where sign-off
+# found it 0.031 ns short. The first four passes keep the earlier choice.
+if {$eco_ports || $eco_last} {
+  read_sdc constraints/mpc_func.sdc
+}
 report_stage ${eco_input}_routed
 
 # Record every cell and net, and lock the placed cells
@@ -152,12 +172,6 @@ proc antenna_rounds {label} {
 # Record the routed design
 record_design
 
-# Choose the pass
-# The first two passes mend the clock leaves and repair, the third repairs
-# only, and the last repeats slow signal nets on the third's extracted wires.
-set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
-set eco_nets [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : 0}]
-
 if {$eco_nets} {
   # Repeat the slow signal nets, with the test controls free
   # Under case analysis the nets of scan_en and test_mode carry no slew,
@@ -167,6 +181,16 @@ if {$eco_nets} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   route_changes "$eco_output slow nets"
   antenna_rounds "$eco_output slow nets"
+} elseif {$eco_ports} {
+  # Bring the port registers to their clock's mean
+  # The new nets are estimated from placement, the rest keep their wires.
+  report_port_registers "$eco_output extracted"
+  balance_port_registers
+  estimate_parasitics -placement
+  read_corner_spefs $build_dir/$eco_input
+  report_port_registers "$eco_output estimated"
+  route_changes "$eco_output port registers"
+  antenna_rounds "$eco_output port registers"
 } else {
   # Mend the clock leaves on the extracted wires
   # Detailed routing left one ungated leaf 1.0 ns after the mean at sign-off,
@@ -177,8 +201,11 @@ if {$eco_nets} {
     gather_leaves
     delay_early_srams
     split_clock_nets
-  } else {
+  } elseif {!$eco_last} {
     delay_early_leaves
+  }
+  if {$eco_last} {
+    drop_far_diodes
   }
 
   # Buffer the SRAM outputs over their capacitance limit

@@ -298,3 +298,272 @@ proc split_clock_nets {} {
   }
   puts "eco: [llength $nets] clock nets over [format %.2f $::eco_clock_slew] ns of slew, $count buffers added at far groups"
 }
+
+# Registers that a data port reaches, or that reach an output port
+# Combinational logic is followed from each port. Clocks, resets and test
+# controls are left out, since their nets reach every register through the
+# tree or the reset buffers. On pass 8 this finds the 201 clk and 101 aclk
+# port registers that sign-off holds to the mean arrival.
+proc port_registers {} {
+  set skip {clk aclk rst_n aresetn scan_en test_mode}
+  set found {}
+  set seen {}
+  set queue {}
+  foreach bterm [$::block getBTerms] {
+    if {[lsearch $skip [$bterm getName]] >= 0 || [$bterm getNet] eq "NULL"} continue
+    lappend queue [list [$bterm getIoType] [$bterm getNet]]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    if {[dict exists $seen $direction,[$net getName]]} continue
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set output [$iterm isOutputSignal]
+      if {($direction eq "INPUT") == $output} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {[$other isOutputSignal] == $output || $other_net eq "NULL" || [$other_net isSpecial]} continue
+        lappend queue [list $direction $other_net]
+      }
+    }
+  }
+  return $found
+}
+
+# Clock buffers below a tree net, down to the gates and registers
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch $::cts_buffers $master] < 0 && ![dict exists $::clock_delay_cells $master]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      if {[lsearch $::cts_buffers $master] >= 0} {
+        lappend found $inst
+      }
+      lappend nets $output
+    }
+  }
+  return $found
+}
+
+# Output pin of a tree buffer or clock gate
+proc clock_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  return $output
+}
+
+# Buffers at and below a clock input, which a branch must not hang on
+proc buffers_below {input} {
+  set found {}
+  set inst [$input getInst]
+  if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+    return $found
+  }
+  set insts [list $inst]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    dict set found [$inst getName] 1
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[lsearch $::cts_buffers $master] >= 0 || [dict exists $::clock_delay_cells $master]} {
+        lappend insts $load
+      }
+    }
+  }
+  return $found
+}
+
+# Remove a delay cell and join its output net to its input net
+proc remove_delay_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# Chain delay cells ahead of a clock input, longest first, to cover a need
+set port_delay_count 0
+proc chain_delays {input need} {
+  lassign [$input getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set pin [get_pins [$input getName /]]
+  set added {}
+  while {$need > $::clock_balance_tolerance} {
+    set best ""
+    foreach {cell delay} $::clock_delay_cells {
+      if {$delay <= $need + $::clock_balance_tolerance} {
+        set best $cell
+        break
+      }
+    }
+    if {$best eq ""} break
+    insert_buffer -buffer_cell $best -load_pins $pin -location $location \
+      -buffer_name eco_port_delay_$::port_delay_count -net_name eco_port_delay_net_$::port_delay_count
+    set cell [net_driver [$input getNet]]
+    [[$cell findITerm X] getNet] setSigType CLOCK
+    [[$cell findITerm A] getNet] setSigType CLOCK
+    set pin [get_pins [$cell getName]/A]
+    set need [expr {$need - [dict get $::clock_delay_cells $best]}]
+    lappend added $best
+    incr ::port_delay_count
+  }
+  return $added
+}
+
+# Bring a late branch earlier by a lateness in ns
+# Delay cells just above the branch go first. What is left hangs the branch
+# on the nearest buffer of its tree that is early enough, within
+# eco_port_reach and the balance tolerance, with delay cells to make up the
+# difference. The reset
+# synchronizers' aclk leaf ran 1.7 mm back south from the tree's top to
+# reach them, 1.2 ns after the mean, beside the tree's own trunk.
+proc advance_branch {input late buffers} {
+  set name [$input getName /]
+  set wanted [expr {[arrival $name] - $late}]
+  set cells {}
+  set net [$input getNet]
+  while {[set driver [net_driver $net]] ne "" && [llength [$net getITerms]] == 2
+         && [dict exists $::clock_delay_cells [[$driver getMaster] getName]]} {
+    lappend cells [list $driver [dict get $::clock_delay_cells [[$driver getMaster] getName]]]
+    set net [[$driver findITerm A] getNet]
+  }
+  set left $late
+  foreach entry [lsort -real -decreasing -index 1 $cells] {
+    lassign $entry cell delay
+    if {$delay > $left + $::clock_balance_tolerance} continue
+    puts "eco: $name [format %.3f $left] ns late, [$cell getName] removed"
+    remove_delay_cell $cell
+    set left [expr {$left - $delay}]
+  }
+  if {$left <= $::clock_balance_tolerance} return
+
+  lassign [$input getAvgXY] found input_x input_y
+  set below [buffers_below $input]
+  set reach [ord::microns_to_dbu $::eco_port_reach]
+  set best ""
+  foreach buffer $buffers {
+    if {[dict exists $below [$buffer getName]]} continue
+    lassign [[clock_output $buffer] getAvgXY] found x y
+    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
+    if {[arrival [[clock_output $buffer] getName /]] > $wanted + $::clock_balance_tolerance} continue
+    set best $buffer
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    puts "eco: $name [format %.3f $left] ns late, no buffer of its tree within reach is early enough"
+    return
+  }
+  set need [expr {$wanted - [arrival [[clock_output $best] getName /]]}]
+  set pin [get_pins $name]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin [get_nets -of_objects [get_pins [[clock_output $best] getName /]]] $pin
+  set added [chain_delays $input $need]
+  puts "eco: $name [format %.3f $left] ns late, hung on [$best getName] [format %.0f [ord::dbu_to_microns $best_distance]] um away with [llength $added] delay cells"
+}
+
+# Group the port registers of a clock by the branch above them
+# At the gate level a branch is the clock gate above a register, or its
+# leaf buffer where it has none. At the leaf level it is the leaf buffer.
+# Each entry holds the branch's clock input, the buffers that it may hang
+# on, and the offsets of its port registers from the mean at ss, in ns.
+proc port_groups {clock ports level} {
+  set mean [mean_clock_arrival $clock $::report_corner]
+  set clock_buffers [tree_buffers [$::block findNet $clock]]
+  set groups {}
+  set buffers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $ports [[$iterm getInst] getName]]} continue
+    set gate [gate_above $iterm]
+    set driver [net_driver [$iterm getNet]]
+    set leaf [expr {$driver ne "" && [lsearch $::cts_buffers [[$driver getMaster] getName]] >= 0}]
+    if {$level eq "gate" && $gate ne ""} {
+      set input [$gate findITerm CLK]
+      dict set buffers $input $clock_buffers
+    } elseif {$leaf && ($level eq "leaf" || $gate eq "")} {
+      set input [$driver findITerm A]
+      if {$gate eq ""} {
+        dict set buffers $input $clock_buffers
+      } else {
+        dict set buffers $input [list $gate {*}[tree_buffers [[$gate findITerm GCLK] getNet]]]
+      }
+    } else {
+      continue
+    }
+    dict lappend groups $input [expr {[dict get $corners $::report_corner] * 1e9 - $mean}]
+  }
+  return [dict map {input offsets} $groups {list [dict get $buffers $input] $offsets}]
+}
+
+# Bring every port register within eco_port_late of its clock's mean
+# Sign-off holds port registers to the mean arrival at each corner. The
+# branch above each group of them that strays further is moved by the
+# group's mean offset, first at the clock gates and then at the leaf
+# buffers, since the registers below one gate spread by up to 0.7 ns.
+proc balance_port_registers {} {
+  set ports [port_registers]
+  foreach level {gate leaf} {
+    foreach clock {clk aclk} {
+      dict for {input entry} [port_groups $clock $ports $level] {
+        lassign $entry buffers offsets
+        set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+        set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {$worst <= $::eco_port_late || abs($offset) <= $::clock_balance_tolerance} continue
+        if {$offset > 0} {
+          advance_branch $input $offset $buffers
+        } else {
+          set added [chain_delays $input [expr {-$offset}]]
+          puts "eco: [$input getName /] [format %.3f [expr {-$offset}]] ns early, [llength $added] delay cells"
+        }
+      }
+    }
+  }
+}
+
+# Print the port registers furthest from their clock's mean
+proc report_port_registers {label} {
+  set ports [port_registers]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk aclk} {
+    set mean [mean_clock_arrival $clock $::report_corner]
+    set worst 0.0
+    set worst_name ""
+    dict for {pin corners} [dict get $latencies $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![dict exists $ports [[$iterm getInst] getName]]} continue
+      set offset [expr {[dict get $corners $::report_corner] * 1e9 - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name [$iterm getName /]
+      }
+    }
+    puts "eco: $label, $clock port registers up to [format %.3f $worst] ns from the mean at ss ($worst_name)"
+  }
+}

@@ -50,3 +50,35 @@ proc split_slow_nets {} {
   }
   puts "eco: [llength $nets] signal nets over [format %.2f $::eco_net_slew] ns of slew, $count repeaters added"
 }
+
+# Remove antenna diodes left far from every gate of their net
+# A repeater inserted on a long net takes the far gates with it, and the
+# diodes that protected them stay on the driver's net, which then keeps its
+# full length. One such diode 1.2 mm from its driver reached 1.47 ns of
+# slew at ss. The antenna rounds add diodes again where the new wires need
+# them.
+proc drop_far_diodes {} {
+  set reach [ord::microns_to_dbu $::eco_diode_reach]
+  set dropped 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::diode_cell} continue
+    set diode [$inst findITerm DIODE]
+    set net [$diode getNet]
+    if {$net eq "NULL"} continue
+    lassign [$diode getAvgXY] found diode_x diode_y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest <= $reach} continue
+    $diode disconnect
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+  puts "eco: $dropped antenna diodes further than [format %.0f $::eco_diode_reach] um from every gate of their net removed"
+}

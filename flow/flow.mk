@@ -186,28 +186,22 @@ $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 # before. The third pass repairs only, since the nets that a clock edit
 # changes keep their old wires until the next extraction, and the setup
 # repair of the same pass then reads clock arrivals that are not the
-# routed ones. The last pass repeats the signal nets whose extracted slew
+# routed ones. The fourth pass repeats the signal nets whose extracted slew
 # is still over the target, which repair_design, working on the placement
-# estimate of a net, leaves.
-$(BUILD_DIR)/eco1.odb: $(BUILD_DIR)/droute.odb $(STAMP_DIR)/eco.md5
-	$(call run_logged,extract_droute,env EXTRACT_STAGE=droute $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco1,env THREADS=$(ECO_THREADS) ECO_INPUT=droute ECO_OUTPUT=eco1 sh flow/eco_pass.sh $(OPENROAD) $(ECO_THREADS))
-	@grep "^eco:" $(LOG_DIR)/eco1.log
-
-$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco1.odb
-	$(call run_logged,extract_eco1,env EXTRACT_STAGE=eco1 $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco2,env THREADS=$(ECO_THREADS) ECO_INPUT=eco1 ECO_OUTPUT=eco2 sh flow/eco_pass.sh $(OPENROAD) $(ECO_THREADS))
-	@grep "^eco:" $(LOG_DIR)/eco2.log
-
-$(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco2.odb
-	$(call run_logged,extract_eco2,env EXTRACT_STAGE=eco2 $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco3,env THREADS=$(ECO_THREADS) ECO_INPUT=eco2 ECO_OUTPUT=eco3 ECO_CLOCKS=0 sh flow/eco_pass.sh $(OPENROAD) $(ECO_THREADS))
-	@grep "^eco:" $(LOG_DIR)/eco3.log
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco3.odb
-	$(call run_logged,extract_eco3,env EXTRACT_STAGE=eco3 $(OPENROAD_RUN) flow/extract.tcl)
-	$(call run_logged,eco,env THREADS=$(ECO_THREADS) ECO_INPUT=eco3 ECO_OUTPUT=eco ECO_NETS=1 sh flow/eco_pass.sh $(OPENROAD) $(ECO_THREADS))
-	@grep "^eco:" $(LOG_DIR)/eco.log
+# estimate of a net, leaves. The fifth moves the branches of port registers
+# far from their clock's mean, and the last repairs on the fifth's wires.
+define eco_pass
+$(BUILD_DIR)/$(2).odb: $(BUILD_DIR)/$(1).odb $(if $(filter droute,$(1)),$(STAMP_DIR)/eco.md5)
+	$$(call run_logged,extract_$(1),env EXTRACT_STAGE=$(1) $$(OPENROAD_RUN) flow/extract.tcl)
+	$$(call run_logged,$(2),env THREADS=$$(ECO_THREADS) ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(3) sh flow/eco_pass.sh $$(OPENROAD) $$(ECO_THREADS))
+	@grep "^eco:" $$(LOG_DIR)/$(2).log
+endef
+$(eval $(call eco_pass,droute,eco1,))
+$(eval $(call eco_pass,eco1,eco2,))
+$(eval $(call eco_pass,eco2,eco3,ECO_CLOCKS=0))
+$(eval $(call eco_pass,eco3,eco4,ECO_NETS=1))
+$(eval $(call eco_pass,eco4,eco5,ECO_PORTS=1))
+$(eval $(call eco_pass,eco5,eco,ECO_CLOCKS=0 ECO_LAST=1))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.md5
 	$(call run_logged,finish,$(OPENROAD_RUN) flow/finish.tcl)

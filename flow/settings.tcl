@@ -266,6 +266,14 @@ set eco_net_slew 0.9
 set eco_net_reach 300
 set eco_net_group 150
 set eco_net_buffer sky130_fd_sc_hd__buf_8
+# Port registers further than eco_port_late from their clock's mean, in ns,
+# have their branch moved, against sign-off's 0.5 ns for clk. A late branch
+# may hang on a tree buffer up to eco_port_reach away, in um.
+set eco_port_late 0.4
+set eco_port_reach 300
+# The last pass removes antenna diodes further than this from every gate of
+# their net, in um. Repair places them beside the gate that they protect.
+set eco_diode_reach 50
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
