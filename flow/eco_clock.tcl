@@ -414,6 +414,13 @@ proc chain_delays {input need} {
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set pin [get_pins [$input getName /]]
   set added {}
+
+  # Estimate and read the parasitics again
+  # A reconnected pin leaves a net that insert_buffer refuses (EST-0104).
+  if {$need > $::clock_balance_tolerance} {
+    estimate_parasitics -placement
+    read_corner_spefs $::build_dir/$::eco_input
+  }
   while {$need > $::clock_balance_tolerance} {
     set best ""
     foreach {cell delay} $::clock_delay_cells {
