@@ -81,4 +81,9 @@ proc drop_far_diodes {} {
     incr dropped
   }
   puts "eco: $dropped antenna diodes further than [format %.0f $::eco_diode_reach] um from every gate of their net removed"
+
+  # Estimate and read the parasitics again
+  # The changed nets are refused by the repair commands otherwise (EST-0104).
+  estimate_parasitics -placement
+  read_corner_spefs $::build_dir/$::eco_input
 }
