@@ -238,6 +238,9 @@ if {$eco_nets} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  if {$eco_last} {
+    pad_hold_endpoints
+  }
 
   # Repair slew and capacitance again after hold
   # A hold delay cell placed at a port drove the port's input buffer 1.1 mm

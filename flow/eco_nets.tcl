@@ -87,3 +87,42 @@ proc drop_far_diodes {} {
   estimate_parasitics -placement
   read_corner_spefs $::build_dir/$::eco_input
 }
+
+# Pad the hold paths that repair_timing leaves
+# repair_timing put one buffer on the path from scan_in[2] to u_bank[0]'s
+# sum register and left it 0.033 ns short at ff (RSZ-0064). Each endpoint
+# still under the hold margin at the fast corner gets a delay cell at its
+# pin, the shortest of eco_hold_cells that meets the margin there, unless
+# that costs the endpoint its setup margin at the slow corner.
+proc pad_hold_endpoints {} {
+  set count 0
+  # Take the names first, since an edit frees the paths found
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    set before [get_property $pin slack_min]
+    if {$before >= $::hold_margin} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $::eco_hold_cells 0] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_pad_$count -net_name eco_hold_pad_net_$count
+    set cell [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    set kept [lindex $::eco_hold_cells 0]
+    foreach master [lrange $::eco_hold_cells 1 end] {
+      if {[get_property $pin slack_min] >= $::hold_margin} break
+      replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$master] 0]
+      if {[get_property $pin slack_max] < $::setup_margin} {
+        replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$kept] 0]
+        break
+      }
+      set kept $master
+    }
+    puts "eco: $name hold [format %.3f $before] to [format %.3f [get_property $pin slack_min]] ns with $kept, setup [format %.3f [get_property $pin slack_max]] ns"
+    incr count
+  }
+  puts "eco: $count hold endpoints padded"
+}

@@ -274,6 +274,9 @@ set eco_port_reach 300
 # The last pass removes antenna diodes further than this from every gate of
 # their net, in um. Repair places them beside the gate that they protect.
 set eco_diode_reach 50
+# Hold endpoints that repair_timing leaves get the shortest of these delay
+# cells that meets the hold margin.
+set eco_hold_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
