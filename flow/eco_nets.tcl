@@ -59,7 +59,7 @@ proc split_slow_nets {} {
 # them.
 proc drop_far_diodes {} {
   set reach [ord::microns_to_dbu $::eco_diode_reach]
-  set dropped 0
+  set nets {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne $::diode_cell} continue
     set diode [$inst findITerm DIODE]
@@ -76,16 +76,12 @@ proc drop_far_diodes {} {
       }
     }
     if {$nearest ne "" && $nearest <= $reach} continue
+    lappend nets [$net getName]
     $diode disconnect
     odb::dbInst_destroy $inst
-    incr dropped
   }
-  puts "eco: $dropped antenna diodes further than [format %.0f $::eco_diode_reach] um from every gate of their net removed"
-
-  # Estimate and read the parasitics again
-  # The changed nets are refused by the repair commands otherwise (EST-0104).
-  estimate_parasitics -placement
-  read_corner_spefs $::build_dir/$::eco_input
+  puts "eco: [llength $nets] antenna diodes further than [format %.0f $::eco_diode_reach] um from every gate of their net removed"
+  return [lsort -unique $nets]
 }
 
 # Pad the hold paths that repair_timing leaves
