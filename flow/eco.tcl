@@ -14,25 +14,6 @@ load_stage $build_dir/$eco_input.odb constraints/mpc_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Choose the pass
-# The first two passes mend the clock leaves and repair, the third repairs
-# only, and the fourth repeats slow signal nets on the third's extracted
-# wires. The fifth brings the port registers to their clock's mean, and the
-# last repairs again on the fifth's wires.
-set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
-set eco_nets [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : 0}]
-set eco_ports [expr {[info exists ::env(ECO_PORTS)] ? $::env(ECO_PORTS) : 0}]
-set eco_last [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : 0}]
-
-# Remove the antenna diodes left far from their gates
-# This comes before the incremental global route, since repair_antennas
-# crashed on the removed cells (in setDiodeLoc) when they were removed
-# after it had started. Their nets are routed again with the changes.
-set dropped_nets {}
-if {$eco_last} {
-  set dropped_nets [drop_far_diodes]
-}
-
 # Start an incremental global route from the saved guides
 # Repair then leaves every unchanged net with its extracted parasitics.
 # estimate_parasitics -global_routing is not used, because the saved guides
@@ -47,6 +28,16 @@ global_route -start_incremental
 # estimate on every routed net.
 estimate_parasitics -placement
 read_corner_spefs $build_dir/$eco_input
+
+# Choose the pass
+# The first two passes mend the clock leaves and repair, the third repairs
+# only, and the fourth repeats slow signal nets on the third's extracted
+# wires. The fifth brings the port registers to their clock's mean, and the
+# last repairs again on the fifth's wires.
+set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
+set eco_nets [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : 0}]
+set eco_ports [expr {[info exists ::env(ECO_PORTS)] ? $::env(ECO_PORTS) : 0}]
+set eco_last [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : 0}]
 
 # Read the constraints again on the extracted wires
 # The port budgets count from the register nearest the mean clock arrival,
@@ -129,8 +120,7 @@ proc route_changes {label} {
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $::nets $name] || [dict get $::nets $name] ne [net_pins $net]
-        || [lsearch -exact $::dropped_nets $name] >= 0} {
+    if {![dict exists $::nets $name] || [dict get $::nets $name] ne [net_pins $net]} {
       lappend changed_nets $net
       continue
     }
@@ -214,6 +204,9 @@ if {$eco_nets} {
   } elseif {!$eco_last} {
     delay_early_leaves
   }
+  if {$eco_last} {
+    drop_far_diodes
+  }
 
   # Buffer the SRAM outputs over their capacitance limit
   # A bank's read register 35 um from its macro still loaded the output with
@@ -296,6 +289,9 @@ close $drc_file
 puts "eco: $violations router violations"
 
 # Save before extraction, which drops the router's patches
+if {$eco_last} {
+  remove_loose_diodes
+}
 write_db $build_dir/$eco_output.odb
 write_def $build_dir/$eco_output.def
 if {$violations} {

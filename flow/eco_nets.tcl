@@ -51,15 +51,17 @@ proc split_slow_nets {} {
   puts "eco: [llength $nets] signal nets over [format %.2f $::eco_net_slew] ns of slew, $count repeaters added"
 }
 
-# Remove antenna diodes left far from every gate of their net
+# Disconnect antenna diodes left far from every gate of their net
 # A repeater inserted on a long net takes the far gates with it, and the
 # diodes that protected them stay on the driver's net, which then keeps its
 # full length. One such diode 1.2 mm from its driver reached 1.47 ns of
 # slew at ss. The antenna rounds add diodes again where the new wires need
-# them.
+# them. The cells stay in place until the routes are done, since
+# repair_antennas crashed on removed cells (in setDiodeLoc, a segmentation
+# fault) once the incremental global route had started.
+set loose_diodes {}
 proc drop_far_diodes {} {
   set reach [ord::microns_to_dbu $::eco_diode_reach]
-  set nets {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne $::diode_cell} continue
     set diode [$inst findITerm DIODE]
@@ -76,12 +78,23 @@ proc drop_far_diodes {} {
       }
     }
     if {$nearest ne "" && $nearest <= $reach} continue
-    lappend nets [$net getName]
     $diode disconnect
+    lappend ::loose_diodes $inst
+  }
+  puts "eco: [llength $::loose_diodes] antenna diodes further than [format %.0f $::eco_diode_reach] um from every gate of their net disconnected"
+
+  # Estimate and read the parasitics again
+  # The changed nets are refused by the repair commands otherwise (EST-0104).
+  estimate_parasitics -placement
+  read_corner_spefs $::build_dir/$::eco_input
+}
+
+# Remove the disconnected diodes once the routes are done
+proc remove_loose_diodes {} {
+  foreach inst $::loose_diodes {
     odb::dbInst_destroy $inst
   }
-  puts "eco: [llength $nets] antenna diodes further than [format %.0f $::eco_diode_reach] um from every gate of their net removed"
-  return [lsort -unique $nets]
+  puts "eco: [llength $::loose_diodes] disconnected antenna diodes removed"
 }
 
 # Pad the hold paths that repair_timing leaves
