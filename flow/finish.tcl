@@ -41,5 +41,10 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 extract_corners $build_dir/final
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read, and it was read before any parasitics.
+read_sdc constraints/mpc_func.sdc
 report_stage final
 report_clock_spread final
