@@ -497,7 +497,7 @@ against the 150 ps limit, gets a clkbuf_8 beside each group of three or
 more loads beyond 120 um of its driver, and a plain buffer driver is sized
 up to clkbuf_16.
 
-The repair runs four times, each time on the wires that the pass before
+The repair runs six times, each time on the wires that the pass before
 it extracted. The first two passes mend the trees as above and then
 repair. A net changed by a clock edit keeps its old wires until the next
 extraction, so the setup repair of the same pass reads clock arrivals that
@@ -518,14 +518,42 @@ routed afresh from its guides, as the detailed route stage routed them.
 The slew repair judges a net by its placement estimate, which does not see
 a long net that the router put on met1 and met2. A 1.2 mm net of the
 inverted ``test_mode`` was estimated at 0.44 ns of slew at ss and measured
-1.35 ns at sign-off, against the 1.0 ns limit. The last pass reads the
+1.35 ns at sign-off, against the 1.0 ns limit. The fourth pass reads the
 third pass's extracted wires and gives every signal net whose slew at a
 load passes 0.9 ns a repeater (buf_8) halfway to each group of loads
 beyond 300 um of its driver, which leaves each wire about half as long and
 its RC slew about a quarter. The flow's extraction and sign-off's gave the
 same slew on the nets over the limit, so the 10% margin covers only the
-fill and the router's patches. The last pass repairs nothing else, since
+fill and the router's patches. The fourth pass repairs nothing else, since
 the nets that it changes would keep their old wires in the same session.
+
+Sign-off holds the port registers, those that a data port reaches through
+combinational logic or that reach an output port, to 0.5 ns of the mean
+arrival of their clock (0.8 ns for ``aclk``). The fifth pass finds them as
+sign-off does, with the clocks, resets and test controls left out of the
+search, and moves the branch above every group of them that strays more
+than 0.4 ns from the mean, first at the clock gates and then at the leaf
+buffers. A late branch loses the delay cells above it first. What is left
+hangs it on the nearest buffer of its own tree, within 300 um, that is
+early enough, with delay cells to make up the rest. This is what brings
+the reset synchronizers' ``aclk`` leaf back: the tree builder fed them from
+the top of the ``aclk`` tree, 1.7 mm away, although its trunk passes 84 um
+from them.
+
+The port budgets count from the register nearest the mean clock arrival,
+which the SDC picks as it is read. The first four passes read the SDC
+before their SPEFs, so the register was picked without parasitics, and in
+pass 8 it stood 0.166 ns late at ff (runs/pass-09-port-registers.rst). The
+fifth and last passes read the SDC again after the SPEFs, as the finish
+stage does after its extraction. The last pass then repairs slew,
+capacitance, setup and hold once more on the fifth pass's wires. Any hold
+endpoint that ``repair_timing`` leaves under the 0.1 ns margin gets the
+shortest of three dlygate cells at its pin that meets the margin, kept
+only while the endpoint keeps its setup margin. Antenna diodes that stand
+more than 50 um from every gate of their net, left behind when a repeater
+took the gates that they protected, are disconnected before the repair and
+removed after the routes, and the antenna rounds add diodes again where
+the new wires need them.
 
 Floorplan
 ---------

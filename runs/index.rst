@@ -287,3 +287,21 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      -
      -
      -
+   * - :doc:`pass-09-port-registers`, full outline
+     - 0e76e58 (routes of pass 8, last two repair passes of commits 734f92e to a8f6ee5)
+     - GDS and whole sign-off run (SIGNOFF PASS)
+     - +0.142 (sign-off, extracted)
+     - 0
+     - +0.085 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4930
+   * - :doc:`pass-09-port-registers`, reduced outline
+     - 0e76e58 (the same passes)
+     - GDS, no sign-off run
+     - -0.057 (finish stage, extracted, one endpoint)
+     - -0.057
+     - +0.092 (finish stage, ff)
+     - 0
+     - not run
+     - 0.4976 (finish stage)
