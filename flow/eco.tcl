@@ -185,10 +185,18 @@ if {$eco_nets} {
   # Bring the port registers to their clock's mean
   # The new nets are estimated from placement, the rest keep their wires.
   report_port_registers "$eco_output extracted"
-  balance_port_registers
+  report_register_spread "$eco_output extracted"
+  balance_registers [port_registers] $eco_port_late
+
+  # Bring every register within eco_spread_late of the mean
+  # The trees spread by up to 1.18 ns at ss after the first four passes,
+  # from a bank's read-gate leaves 0.6 ns early to queue entries 0.58 ns
+  # late, against the 1.0 ns that the plan allows.
+  balance_registers all $eco_spread_late
   estimate_parasitics -placement
   read_corner_spefs $build_dir/$eco_input
   report_port_registers "$eco_output estimated"
+  report_register_spread "$eco_output estimated"
   route_changes "$eco_output port registers"
   antenna_rounds "$eco_output port registers"
 } else {

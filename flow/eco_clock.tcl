@@ -507,7 +507,7 @@ proc port_groups {clock ports level} {
   set buffers {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $ports [[$iterm getInst] getName]]} continue
+    if {$ports ne "all" && ![dict exists $ports [[$iterm getInst] getName]]} continue
     set gate [gate_above $iterm]
     set driver [net_driver [$iterm getNet]]
     set leaf [expr {$driver ne "" && [lsearch $::cts_buffers [[$driver getMaster] getName]] >= 0}]
@@ -529,20 +529,19 @@ proc port_groups {clock ports level} {
   return [dict map {input offsets} $groups {list [dict get $buffers $input] $offsets}]
 }
 
-# Bring every port register within eco_port_late of its clock's mean
-# Sign-off holds port registers to the mean arrival at each corner. The
-# branch above each group of them that strays further is moved by the
+# Bring some registers within a limit of their clock's mean
+# The registers are those named in a dict, or all of them. The branch above
+# each group of them that strays further than the limit is moved by the
 # group's mean offset, first at the clock gates and then at the leaf
 # buffers, since the registers below one gate spread by up to 0.7 ns.
-proc balance_port_registers {} {
-  set ports [port_registers]
+proc balance_registers {registers limit} {
   foreach level {gate leaf} {
     foreach clock {clk aclk} {
-      dict for {input entry} [port_groups $clock $ports $level] {
+      dict for {input entry} [port_groups $clock $registers $level] {
         lassign $entry buffers offsets
         set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
         set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-        if {$worst <= $::eco_port_late || abs($offset) <= $::clock_balance_tolerance} continue
+        if {$worst <= $limit || abs($offset) <= $::clock_balance_tolerance} continue
         if {$offset > 0} {
           advance_branch $input $offset $buffers
         } else {
@@ -551,6 +550,20 @@ proc balance_port_registers {} {
         }
       }
     }
+  }
+}
+
+# Print the spread of every clock's registers around its mean at ss
+proc report_register_spread {label} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk aclk} {
+    set mean [mean_clock_arrival $clock $::report_corner]
+    set offsets {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      lappend offsets [expr {[dict get $corners $::report_corner] * 1e9 - $mean}]
+    }
+    puts "eco: $label, $clock registers [format %.3f [tcl::mathfunc::min {*}$offsets]] to\
+      [format %.3f [tcl::mathfunc::max {*}$offsets]] ns from the mean at ss"
   }
 }
 

@@ -271,6 +271,10 @@ set eco_net_buffer sky130_fd_sc_hd__buf_8
 # may hang on a tree buffer up to eco_port_reach away, in um.
 set eco_port_late 0.4
 set eco_port_reach 300
+# Every other branch whose registers stray further than eco_spread_late, in
+# ns, is moved too, so that the spread stays within 2 x 0.45 ns at ss
+# against the plan's 1.0 ns.
+set eco_spread_late 0.45
 # The last pass removes antenna diodes further than this from every gate of
 # their net, in um. Repair places them beside the gate that they protect.
 set eco_diode_reach 50
