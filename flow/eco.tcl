@@ -244,7 +244,7 @@ if {$eco_nets} {
   # own nets carry no slew, and sign-off found 1.7 ns on them.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin [expr {$eco_last ? $eco_last_setup_margin : $setup_margin}]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   if {$eco_last} {
     pad_hold_endpoints

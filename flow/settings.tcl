@@ -278,6 +278,10 @@ set eco_spread_late 0.45
 # The last pass removes antenna diodes further than this from every gate of
 # their net, in um. Repair places them beside the gate that they protect.
 set eco_diode_reach 50
+# The last pass repairs setup to this margin, in ns. Its repair read
+# +0.113 ns on the reduced outline's 3 mm path from scan_in[0] to the fit
+# engine, which the full reroute after a DRT-1231 stop left at -0.057 ns.
+set eco_last_setup_margin 0.25
 # Hold endpoints that repair_timing leaves get the shortest of these delay
 # cells that meets the hold margin.
 set eco_hold_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
