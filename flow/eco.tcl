@@ -193,6 +193,11 @@ if {$eco_nets} {
   # from a bank's read-gate leaves 0.6 ns early to queue entries 0.58 ns
   # late, against the 1.0 ns that the plan allows.
   balance_registers all $eco_spread_late
+
+  # Delay the SRAM clock pins that now lead their bank's registers
+  # A bank's read gate delayed for the spread left its SRAM's clk1 pin
+  # 0.162 ns ahead of the bank's earliest register at ss.
+  delay_early_srams
   estimate_parasitics -placement
   read_corner_spefs $build_dir/$eco_input
   report_port_registers "$eco_output estimated"
