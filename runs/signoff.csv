@@ -20,16 +20,16 @@ mpc_narrow,bench_bin_updates_per_cycle,8
 mpc_narrow,bench_cycles,48531
 mpc_narrow,bench_fit_cycles,1044
 mpc_narrow,bench_refit_cycles,33412
-mpc_narrow,cell_area_um2,497029
+mpc_narrow,cell_area_um2,498961
 mpc_narrow,core_area_um2,6.43591e+06
 mpc_narrow,die_area_um2,6.54423e+06
 mpc_narrow,excepted_endpoints,8
 mpc_narrow,exceptions,7
-mpc_narrow,hold_slack_ns,0.022284
+mpc_narrow,hold_slack_ns,0.09641
 mpc_narrow,max_delays_ns,10
 mpc_narrow,period_ns,13.333
-mpc_narrow,power_mw,139.797
-mpc_narrow,setup_slack_ns,-0.068667
+mpc_narrow,power_mw,139.903
+mpc_narrow,setup_slack_ns,0.048381
 mpc_narrow,synth_cells,36933
 mpc_narrow,timed_endpoints,34276
-mpc_narrow,wire_length_um,3.06735e+06
+mpc_narrow,wire_length_um,3.06833e+06
