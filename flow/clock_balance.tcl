@@ -266,6 +266,19 @@ proc delay_sram_clocks {entries} {
   }
 }
 
+# Remove a delay cell and join its output net to its input net
+proc remove_delay_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
 # Remove the aclk delay cell that best fits a lateness, if any fits
 proc remove_aclk_delay {late} {
   set best ""
@@ -282,15 +295,7 @@ proc remove_aclk_delay {late} {
     return 0
   }
   puts "cts: [$best getName] removed"
-  set input [[$best findITerm A] getNet]
-  set output [[$best findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $best
-  odb::dbNet_destroy $output
+  remove_delay_cell $best
   return 1
 }
 

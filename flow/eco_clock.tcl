@@ -394,19 +394,6 @@ proc buffers_below {input} {
   return $found
 }
 
-# Remove a delay cell and join its output net to its input net
-proc remove_delay_cell {cell} {
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-}
-
 # Chain delay cells ahead of a clock input, longest first, to cover a need
 set port_delay_count 0
 proc chain_delays {input need} {
