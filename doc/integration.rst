@@ -11,10 +11,10 @@ and holds nine 512x32 SRAM macros. What each port and register does is
 given in the interface document, and how the block is built in the plan.
 
 Figures that depend on a layout run are kept in tables with a Run column.
-Pass 8, recorded in "Pass 8: short clock leaves from the clock stage,
-both outlines" (both outlines, RTL of commit 0e76e58, clock stage of
-commit 6c1d41c, routes and repair of commit 9c2b06b), is the latest layout
-of the block. Refresh those
+Pass 10, recorded in "Pass 10: every clock branch within 0.45 ns of the
+mean" (both outlines, RTL of commit 0e76e58, clock stage and routes of
+pass 8, repair passes of commit e04a25e), is the latest layout of the
+block. Refresh those
 tables when a later run is recorded.
 
 Outlines
@@ -278,7 +278,10 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock edge at the pin. The SDCs set each delay with
 ``at_mean_arrival``, which names as reference the register clock pin whose
-arrival is nearest its clock's mean at every corner. An input delay is the
+arrival is nearest its clock's mean at every corner. That register is
+picked when the SDC is read, so read the SDC after the parasitics: read
+before them, it picked a register whose arrival at ff was 0.17 ns from the
+one that the extracted wires give. An input delay is the
 time after that arrival at which the input settles at the pin. An output
 delay is the time that the chip needs after the pin, ahead of the next such
 arrival. The minimum delays are all 0.0 ns, so an input must stay stable
@@ -353,24 +356,24 @@ The latest are these:
      - Run
    * - mean ``clk`` arrival at the registers, ss (sign-off)
      - 5.565 ns
-     - 5.687 ns
-     - Pass 8
+     - 5.693 ns
+     - Pass 10
    * - mean ``aclk`` arrival at the registers, ss (sign-off)
-     - 5.474 ns
-     - 5.581 ns
-     - Pass 8
+     - 5.458 ns
+     - 5.588 ns
+     - Pass 10
    * - mean ``clk`` arrival at the registers, ff (sign-off)
      - 2.071 ns
-     - 2.114 ns
-     - Pass 8
+     - 2.116 ns
+     - Pass 10
    * - ``clk`` register arrivals, ss (flow's final report)
-     - 4.974 to 6.109 ns
-     - 5.200 to 6.564 ns
-     - Pass 8
+     - 5.190 to 6.168 ns
+     - 5.238 to 6.568 ns
+     - Pass 10
    * - ``clk`` register arrivals, ff (flow's final report)
-     - 1.842 to 2.278 ns
-     - 1.923 to 2.428 ns
-     - Pass 8
+     - 1.933 to 2.294 ns
+     - 1.947 to 2.415 ns
+     - Pass 10
 
 Because the budgets count from an arrival some 6 ns after the pin at ss,
 the chip registers that drive and take these ports should be clocked at
@@ -485,7 +488,7 @@ To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``aresetn`` high, run both clocks at 25 MHz in phase, and shift all eight
 chains together for at least as many cycles as the longest chain.
 scripts/scan_shift.py does this in simulation on the final netlist, and it
-passes on both outlines of pass 8.
+passes on both outlines of pass 10.
 
 .. list-table::
    :header-rows: 1
@@ -497,11 +500,11 @@ passes on both outlines of pass 8.
    * - 0 to 6
      - ``clk``
      - 1,061 to 1,062 each, 7,430 in all
-     - Pass 8 (scan_shift.py on the final netlist)
+     - Pass 10 (scan_shift.py on the final netlist)
    * - 7
      - ``aclk``
      - 151
-     - Pass 8 (scan_shift.py on the final netlist)
+     - Pass 10 (scan_shift.py on the final netlist)
 
 scan_shift.py printed these counts on the full outline's final netlist
 (1,061 or 1,062 flops in chains 0 to 6, 151 in chain 7). To read them from the netlist that you receive, run
@@ -538,16 +541,16 @@ the chip's grid down to those pins can take the rest of the limit.
      - Value
      - Run
    * - power, functional mode, bench workload, typical corner
-     - 138.9 mW (full), 139.8 mW (reduced)
-     - Pass 8
+     - 138.9 mW (full), 139.9 mW (reduced)
+     - Pass 10
    * - static IR drop, supplies ideal at the met5 pins
      - 0.05%, 0.91 mV (full), 0.05%, 0.91 mV (reduced)
-     - Pass 8
+     - Pass 10
 
 The power is sign-off's, from the bench's workload run
 (``test=workload``) on the final netlist with extracted parasitics.
 Sign-off adds an estimate of 6 mW for each of the nine macros to their
-Liberty power (the plan, Power grid). At 1.8 V, 139.8 mW is about 78 mA per
+Liberty power (the plan, Power grid). At 1.8 V, 140 mW is about 78 mA per
 rail.
 
 Hand-off views
@@ -648,11 +651,14 @@ The views session lists the ports whose paths reach an SRAM in
 ``views: <corner>, ports timed through an SRAM``. Check it for the corner
 that you time.
 
-Open items
-----------
+Sign-off status
+---------------
 
-The block is not signed off. The table gives its own timing on the latest
-layout and the items that are still open there.
+Both outlines pass the sign-off command on their pass-10 databases
+(SIGNOFF PASS). Every own check passes on the full outline. On the
+reduced outline every own check passes but the ``clk`` register spread.
+No rebuild from a clean checkout has been run. The table gives the main
+figures of the latest layout.
 
 .. list-table::
    :header-rows: 1
@@ -661,44 +667,35 @@ layout and the items that are still open there.
      - Figure
      - Run
    * - setup WNS, func, ss / tt / ff
-     - full +0.490 / +1.597 / +2.060 ns (met), reduced -0.069 / +1.225 / +1.789 ns
-       (one endpoint missed at ss, ``scan_in[0]`` to ``u_fit.bin_word[810]`` ``SCD``)
-     - Pass 8
+     - full +0.160 / +1.485 / +1.991 ns, reduced +0.048 / +1.295 / +1.839 ns
+     - Pass 10
    * - hold WNS, ss / tt / ff, both modes
-     - full +0.015 / -0.004 / -0.031 ns (one endpoint missed at tt and ff,
-       ``scan_in[2]`` to ``u_bank[0].u_pipe.sum_data[20]`` ``SCD``),
-       reduced +0.144 / +0.075 / +0.022 ns
-     - Pass 8
-   * - port registers from the mean clock arrival at ss
-     - full ``clk`` 0.511 ns on 7 registers against 0.5, ``aclk`` 1.234 ns
-       on the core reset synchronizer against 0.8; reduced ``clk`` 0.818 ns
-       on 13 registers, ``aclk`` 1.311 ns on the same synchronizer
-     - Pass 8
-   * - clock-pin slew at tt (met)
-     - full 122 ps, reduced 132 ps, against 150 ps
-     - Pass 8
+     - full +0.313 / +0.171 / +0.087 ns, reduced +0.332 / +0.163 / +0.096 ns
+     - Pass 10
+   * - port registers from the mean clock arrival at ss (limits 0.5 and 0.8 ns)
+     - full ``clk`` 0.366 ns, ``aclk`` 0.315 ns; reduced ``clk`` 0.386 ns, ``aclk`` 0.309 ns
+     - Pass 10
+   * - clock-pin slew at tt (limit 150 ps)
+     - full 122 ps, reduced 133 ps
+     - Pass 10
    * - pins over the 1.0 ns slew limit at ss
-     - full 7 on one inverted ``test_mode`` net (worst 1.471 ns); reduced none
-     - Pass 8
-   * - SRAM outputs over their capacitance limit
-     - none in either outline
-     - Pass 8
+     - none in the full outline (worst 0.776 ns), reduced none (worst 0.820 ns)
+     - Pass 10
    * - nets over the antenna rule
-     - 0 in both
-     - Pass 8
-   * - ``clk`` register spread (scripts/check_clocks.py)
-     - full 1.135 ns at ss against 1.0 and 0.436 ns at ff against 0.4,
-       ``aclk`` 1.499 and 0.543 ns; reduced 1.364 and 0.505 ns, ``aclk``
-       1.593 and 0.577 ns; ``aclk`` balance and SRAM clock pins pass in both
-     - Pass 8
+     - 0 in the full outline, reduced 0
+     - Pass 10
+   * - ``clk`` register spread (scripts/check_clocks.py, limits 1.0 ns at ss
+       and 0.4 ns at ff)
+     - full 0.978 and 0.361 ns; reduced 1.330 and 0.468 ns (missed, on the pending list)
+     - Pass 10
 
 What was not run
 ----------------
 
 - No chip-level timing was run with these views, and the block has not been
   timed flat inside a chip.
-- The views of both pass-8 outlines were built and read back in the run
-  record "Views 5: hand-off views of both pass-8 outlines"; nothing more was
+- The views of both pass-10 outlines were built and read back in the run
+  record "Views 6: hand-off views of both pass-10 outlines"; nothing more was
   done with them.
 - Density DRC was not checked, and LVS treats the SRAMs as black boxes.
 - Only static IR drop was analysed, with the supply ideal at the met5 pins.

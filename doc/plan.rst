@@ -538,7 +538,11 @@ hangs it on the nearest buffer of its own tree, within 300 um, that is
 early enough, with delay cells to make up the rest. This is what brings
 the reset synchronizers' ``aclk`` leaf back: the tree builder fed them from
 the top of the ``aclk`` tree, 1.7 mm away, although its trunk passes 84 um
-from them.
+from them. The same moves then bring every other branch whose registers
+stray more than 0.45 ns from the mean back towards it, so that the
+register spread stays within 0.9 ns at ss against the 1.0 ns derived
+under Clock trees, and any SRAM clock pin that the moves leave ahead of its
+bank's earliest register gets a delay cell.
 
 The port budgets count from the register nearest the mean clock arrival,
 which the SDC picks as it is read. The first four passes read the SDC
@@ -546,7 +550,9 @@ before their SPEFs, so the register was picked without parasitics, and in
 pass 8 it stood 0.166 ns late at ff (runs/pass-09-port-registers.rst). The
 fifth and last passes read the SDC again after the SPEFs, as the finish
 stage does after its extraction. The last pass then repairs slew,
-capacitance, setup and hold once more on the fifth pass's wires. Any hold
+capacitance, setup and hold once more on the fifth pass's wires, setup to
+a margin of 0.25 ns rather than 0.1 ns, since a stop on DRT-1231 reroutes
+every net and moved a 3 mm port path by 0.17 ns. Any hold
 endpoint that ``repair_timing`` leaves under the 0.1 ns margin gets the
 shortest of three dlygate cells at its pin that meets the margin, kept
 only while the endpoint keeps its setup margin. Antenna diodes that stand

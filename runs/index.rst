@@ -305,3 +305,39 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - not run
      - 0.4976 (finish stage)
+   * - :doc:`pass-10-clock-spread`, full outline
+     - 0e76e58 (routes of pass 8, repair passes of commit e04a25e)
+     - GDS and whole sign-off run (SIGNOFF PASS)
+     - +0.160 (sign-off, extracted)
+     - 0
+     - +0.087 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4939
+   * - :doc:`pass-10-clock-spread`, reduced outline
+     - 0e76e58 (the same passes)
+     - GDS and whole sign-off run (SIGNOFF PASS)
+     - +0.048 (sign-off, extracted)
+     - 0
+     - +0.096 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4990
+   * - :doc:`views-06-pass-10`
+     - 0e76e58 (repair passes of commit e04a25e)
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release-1.2`
+     - 3adff5c (the pass-10 databases)
+     - release runs of both outlines
+     - +0.160 full, +0.048 reduced (sign-off)
+     - 0
+     - +0.087 full, +0.096 reduced (sign-off, ff)
+     - 0
+     - 0
+     - 0.4939 full, 0.4990 reduced

@@ -12,8 +12,8 @@ memory).
 
 ![Routed mpc](doc/images/mpc_routed.png)
 
-The picture is the routed full outline of pass 8 in
-[runs/pass-08-short-leaves.rst](runs/pass-08-short-leaves.rst), drawn on
+The picture is the routed full outline of pass 10 in
+[runs/pass-10-clock-spread.rst](runs/pass-10-clock-spread.rst), drawn on
 met2 (red), met3 (green) and met4 (blue) with the SRAM macros in red. The
 fit engine fills the band at the top left, west of the shape memory, and
 the met4 supply straps give the even vertical lines. It is made by
@@ -22,17 +22,27 @@ the met4 supply straps give the even vertical lines. It is made by
 
 ## Status
 
-The design is not signed off. Both outlines were rebuilt from the frozen
-netlist through a changed clock stage to a routed GDS and judged by a whole
-`signoff run --record` (pass 8 in
-[runs/pass-08-short-leaves.rst](runs/pass-08-short-leaves.rst)). Every
-layout figure below comes from that pass: clock stage and global route of
-commit 6c1d41c, detailed route and repair passes of commit 9c2b06b, RTL of
-commit 0e76e58. The earlier passes are listed in
-[runs/index.rst](runs/index.rst). No rebuild from a clean checkout with
-`make signoff` has been run. Release 1.1
-([runs/release-1.1.rst](runs/release-1.1.rst)) was made on the pass-7
-databases and stays the latest release.
+The block is not signed off yet. Both outlines pass the sign-off command
+on their routed databases of pass 10: one whole `signoff run --record`
+each ends in SIGNOFF PASS (29 checks passed in the full outline, 30 in the
+reduced outline with the frozen check against the full one). Every own
+check passes on the full outline (check_floorplan.py, check_clocks.py,
+scan_shift.py through all eight chains, reset_xcheck.py), but
+check_clocks.py fails on the reduced outline's `clk` register spread, and
+no `make signoff` from a clean checkout has been run, which sign-off of
+the block needs.
+
+Both outlines were built from the frozen netlist (RTL of commit 0e76e58)
+through the clock stage and routes of pass 8
+([runs/pass-08-short-leaves.rst](runs/pass-08-short-leaves.rst)) and the
+repair passes of pass 10
+([runs/pass-10-clock-spread.rst](runs/pass-10-clock-spread.rst)), flow of
+commit e04a25e; every layout figure below comes from those databases.
+Pass 9 ([runs/pass-09-port-registers.rst](runs/pass-09-port-registers.rst))
+was the first to pass sign-off in the full outline. The earlier passes are
+listed in [runs/index.rst](runs/index.rst). No rebuild from a clean
+checkout with `make signoff` has been run; the databases were built stage
+by stage, each stage rerun where its inputs' content changed.
 
 **RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
 called for an RTL change. An RTL change needs a reason from a report, a
@@ -48,63 +58,46 @@ Closed:
   the specification's reset rule (`make formal`, abc pdr, with controls
   that must fail; the proofs cover the blocks around each mutant with every
   other input free and `scan_en` at 0, not the whole netlist);
-- clock-pin slew: the clock stage keeps every leaf net within 250 um of
-  its driver, since the global router keeps only the other tree nets on
-  met3 and met4; no register clock pin is over 150 ps at tt in either
-  outline (worst 122 and 132 ps, against 393 and 377 ps in
-  pass 7);
-- in both outlines sign-off passes antenna, design, size, structure,
-  equiv, rtl, bench, coverage, mutants, gatesim, crossings, placement,
-  macros, grid, routing (0 router violations), power, ir (0.05%), drc (0),
-  lvs, corners, parasitics, sdc, constrained, exceptions and goals (both
-  die-area goals); in the full outline setup at every corner in both modes
-  (+0.490 ns at ss), in the reduced outline hold at every corner and
-  electrical (no pin over the 1.0 ns slew limit); the reduced outline's
-  frozen check holds its ports, pins and pin order to the full outline's;
+- both outlines: every class of the sign-off command, among them slack
+  (setup and hold at every corner in both modes), clocks (clock-pin slew,
+  port registers within 0.386 ns of the mean for `clk` and 0.315 ns for
+  `aclk`), electrical, antenna, drc, lvs, ir, goals and, for the reduced
+  outline, frozen;
+- the clock tree: leaf nets kept within 250 um of their driver at the
+  clock stage (pass 8), the clock branches of port registers and of every
+  register group more than 0.45 ns from the mean moved on the routed
+  database (passes 9 and 10), the `clk` registers of the full outline
+  within 0.978 ns at ss and 0.361 ns at ff;
+- the port budgets are read on extracted wires in the last repair passes:
+  the SDC picks the register nearest the mean arrival as it is read, and
+  the earlier passes read it before their SPEFs (pass 9);
 - in shift mode the resets are held high by case analysis, as the scan
   shift does, so the path from `rst_n` to the AXI readies is not timed
   against the port budget;
-- own checks: check_floorplan.py, scan_shift.py (all eight chains) and
-  reset_xcheck.py pass on both outlines, and compare_pins.py finds every
-  west, north and south pin identical and no east pin.
+- compare_pins.py finds every west, north and south pin of the two
+  outlines identical and no east pin (pass 10).
 
-Open (the clocks rows in signoff/pending with their figures and causes):
+Open:
 
-- clocks, port skew at ss: full `clk` 0.511 ns on 7 of 201 port registers
-  (limit 0.5) and reduced `clk` 0.818 ns on 13 of 200, and in both outlines
-  `aclk`'s core reset synchronizer (1.234 and 1.311 ns against 0.8), which
-  lies about 1.7 mm from its leaf, is now reached through a leaf buffer of
-  its own and four repeaters, and is not brought back to the mean, since
-  only `clk` branches are balanced by hanging late leaves higher;
-- slack and electrical, full outline, failed in pass 8 (not on the pending
-  list, so the full outline's verdict is SIGNOFF FAIL): hold -0.031 ns at ff
-  on one endpoint (`scan_in[2]` to `u_bank[0].u_pipe.sum_data[20]`, +0.034
-  ns on the same path in pass 7), and 7 pins over the 1.0 ns slew limit at
-  ss on `net9847`, an inverted `test_mode` net whose last-pass repeaters
-  stand 760 um from its antenna diodes (worst 1.471 ns); both were closed
-  in pass 7 by the repair passes and reopened by the new routes;
-- slack, reduced outline, failed in pass 8 (not on the pending list, so
-  its verdict is SIGNOFF FAIL too): setup -0.069 ns at ss on one endpoint,
-  `scan_in[0]` to the scan input of `u_fit.bin_word[810]`;
-- check_clocks.py: the full outline's `clk` registers spread 1.135 ns at
-  ss and 0.436 ns at ff (limits 1.0 and 0.4), `aclk` 1.499 and 0.543 ns;
-  the reduced outline's `clk` 1.364 and 0.505 ns, `aclk` 1.593 and
-  0.577 ns; the `aclk` balance, insertion and SRAM clock pins pass in both;
+- check_clocks.py on the reduced outline (signoff/pending): its `clk`
+  registers spread 1.330 ns at ss and 0.468 ns at ff against the plan's
+  1.0 and 0.4 ns, because eight leaf buffers below bank 3's read gate and
+  bank 1's write gate, 0.49 to 0.88 ns late, lie further from any buffer
+  of their tree that is early enough than the repair pass's 300 um reach;
+  sign-off's own clock checks pass on it;
 - the four-state simulation runs on netlists only, because Icarus 13
   cannot elaborate rtl/mpc_fit_engine.sv (an unpacked array assigned by
   generate index and read in another generate block);
-- no chip-level timing has been run with the hand-off views.
+- no chip-level timing has been run with the hand-off views;
+- no `make signoff` from a clean checkout has been run (about five hours
+  on this machine); the databases were built stage by stage.
 
-The clock tree has had nine attempts (runs cts-01 to cts-03, passes 3, 4,
-6 and 8, and trials 8 and 9, both dropped). Pass 8 fixed the clock-pin
-slew at its cause, the clock stage; its port-skew items remain, chiefly
-`aclk`'s core reset synchronizer, which no balancing of `aclk` branches
-brings back to the mean. Each repair pass whose incremental route stops
-with DRT-1231 (a pin without an access point) now runs again with every
-net routed from its guides (flow/eco_pass.sh); in pass 8 that happened in
-the second pass of the full outline and the second, third and last
-passes of the reduced outline (the first pass of both was started in that
-mode).
+The repair passes judge each change on the wires of the pass before. When
+an incremental route stops with DRT-1231 (a pin without an access point),
+flow/eco_pass.sh runs the pass again with every net routed afresh, which
+moves every net; the margins of the last pass (0.1 ns of hold, 0.25 ns of
+setup) cover that step. In pass 10 the reduced outline's fifth and last
+passes both took that way.
 
 The block is flat, so there is no hierarchy to time flat. The SDCs set no
 slew limit on clock paths, so no clock-slew script is needed; sign-off's
@@ -113,42 +106,43 @@ clocks check reads the clock-pin slew at tt, and its electrical check the
 
 ## Targets
 
-Layout figures are sign-off's on the routed databases of pass 8 in
-runs/pass-08-short-leaves.rst (clock stage of commit 6c1d41c, routes and
-repair of commit 9c2b06b, RTL of commit 0e76e58). Paths and power that
+Layout figures are sign-off's on the routed databases of pass 10 in
+runs/pass-10-clock-spread.rst (clock stage and routes of pass 8, repair
+passes of commit e04a25e, RTL of commit 0e76e58). Paths and power that
 touch the SRAMs rest on their typical-only Liberty and are estimates.
 
 | Target (statement of work) | Full outline | Reduced outline |
 |---|---|---|
-| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | met: +0.490 ns at ss, +1.597 at tt, +2.060 at ff, both modes | missed by 0.069 ns at ss on one endpoint (`scan_in[0]` to `u_fit.bin_word[810]` SCD); +1.225 at tt, +1.789 at ff |
-| hold, 50 ps uncertainty, at every corner | missed on one endpoint: +0.015 ss, -0.004 tt, -0.031 ff (`scan_in[2]` to `u_bank[0].u_pipe.sum_data[20]` SCD), both modes | met: +0.144 ss, +0.075 tt, +0.022 ff, both modes |
-| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 91 ps before `clk` at ss | timed as synchronous; `aclk` mean 106 ps before `clk` at ss |
+| core clock 75 MHz, 0.4 ns setup uncertainty, ss 1.60 V 100 C with OCV | met: +0.160 ns at ss, +1.485 at tt, +1.991 at ff, both modes | met: +0.048 ns at ss (`scan_in[0]` to `u_fit.bin_word[810]` SCD), +1.295 at tt, +1.839 at ff, both modes |
+| hold, 50 ps uncertainty, at every corner | met: +0.313 ss, +0.171 tt, +0.087 ff, both modes | met: +0.332 ss, +0.163 tt, +0.096 ff, both modes |
+| AXI4-Lite clock 37.5 MHz, synchronous | timed as synchronous; `aclk` mean 107 ps before `clk` at ss | timed as synchronous; `aclk` mean 105 ps before `clk` at ss |
 | modes func and scan shift at 25 MHz | two SDCs; sdc, constrained and exceptions pass | the same SDCs; the same checks pass |
 | full scan, clock gating throughout | 7,581 scan flops in eight chains, flushed by scan_shift.py; 217 clock gates | the same, flushed by scan_shift.py |
-| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | budgets met except the hold above; port registers 0.511 ns (`clk`) and 1.234 ns (`aclk`) from the mean at ss | budgets met except the setup above; port registers 0.818 ns (`clk`) and 1.311 ns (`aclk`) from the mean |
-| clock-pin slew 150 ps at tt | met: worst 122 ps | met: worst 132 ps |
+| sample bus input 5.3 ns, result stream output 6.0 ns, AXI 13.3 ns | budgets met; port registers 0.366 ns (`clk`) and 0.315 ns (`aclk`) from the mean at ss | budgets met; port registers 0.386 ns (`clk`) and 0.309 ns (`aclk`) from the mean at ss |
+| clock-pin slew 150 ps at tt | met: worst 122 ps | met: worst 133 ps |
 | outline rectangle, height 1.3 times width, 42% utilization | core 2,378.20 x 3,092.64 um, 42.6%, die 7,469,702 um2 (goal 7,448,000 to 7,598,000) | core 2,081.04 x 3,092.64 um, 48.5%, die 6,544,226 um2 (goal 6,525,000 to 6,657,000) |
 | west, north, south pin rules, no east pins; same pins in both outlines | check_floorplan.py passes | check_floorplan.py and compare_pins.py pass |
-| signal routing met1 to met4, met5 for supply | 3.02 m, DRC 0, LVS clean, no antenna net; 7 pins over the 1.0 ns slew limit (worst 1.471 ns) | 3.07 m, DRC 0, LVS clean, no antenna net, no pin over the slew limit |
-| static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 138.9 mW | 0.05% (0.91 mV) at 139.8 mW |
+| signal routing met1 to met4, met5 for supply | 3.02 m, DRC 0, LVS clean, no antenna net, no pin over the 1.0 ns slew limit (worst 0.776 ns) | 3.07 m, DRC 0, LVS clean, no antenna net, no pin over the slew limit (worst 0.820 ns) |
+| static IR drop 3% per rail, 6 mW per SRAM | 0.05% (0.91 mV) at 138.9 mW | 0.05% (0.91 mV) at 139.9 mW |
 | eight bin updates per cycle | 8.00 (bench_bin_updates_per_cycle) | same netlist |
 | one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (bench_fit_cycles), `FIT_BINS` = 1 | same netlist |
 | all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | same netlist |
 | about 38,000 cells | 36,933 synthesized, 35,457 cells at sign-off without buffers and ties | 36,933 synthesized |
-| sign-off | not signed off: SIGNOFF FAIL (slack, electrical), clocks open | not signed off: SIGNOFF FAIL (slack), clocks open |
+| clock spread (plan: 1.0 ns at ss, 0.4 ns at ff) | met: 0.978 and 0.361 ns (check_clocks.py) | missed: 1.330 and 0.468 ns (check_clocks.py, on the pending list) |
+| sign-off | SIGNOFF PASS (29 passed), every own check passes; no clean-checkout `make signoff` yet | SIGNOFF PASS (30 passed); check_clocks.py fails |
 
 ## Release
 
-Release 1.1 was run at commit a8b9201, on the pass-7 databases of both
+Release 1.2 was run at commit 3adff5c, on the pass-10 databases of both
 outlines, with `signoff run --release` on each configuration
-([runs/release-1.1.rst](runs/release-1.1.rst)). Both end SIGNOFF FAIL on
-the open clocks class alone (29 and 30 checks pass, electrical among
-them), so the release is delivered from the best routed databases and is
-not signed off. A single `make signoff` from a clean checkout was not run
-for it. Release 1.0 ([runs/release-1.0.rst](runs/release-1.0.rst)) was
-made on the pass-4 databases, with the electrical class also open.
-No release was run on the pass-8 databases, which fail the slack class in
-both outlines.
+([runs/release-1.2.rst](runs/release-1.2.rst)). Both end in SIGNOFF PASS
+(30 and 31 checks passed, the record check among them), so nothing is
+open in either configuration. The block is still not signed off: a single
+`make signoff` from a clean checkout was not run for the release, and
+check_clocks.py fails on the reduced outline's `clk` spread. Release 1.1
+([runs/release-1.1.rst](runs/release-1.1.rst), pass-7 databases) and
+release 1.0 ([runs/release-1.0.rst](runs/release-1.0.rst), pass-4
+databases) were made with the clocks class open.
 
 ## Using the repository
 
@@ -161,7 +155,7 @@ both outlines.
 | `make early` | sign-off's early check of the constraints and taps on the placed database |
 | `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS |
 | `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
-| `make eco` | repair on the routed database in four passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the last puts repeaters on signal nets whose extracted slew is over the target; a pass whose incremental route stops on DRT-1231 runs again with every net routed from its guides (flow/eco_pass.sh); `make final` builds from it |
+| `make eco` | repair on the routed database in six passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the fourth puts repeaters on signal nets whose extracted slew is over the target; the fifth moves the clock branches of port registers and of any register group far from its clock's mean; the last reads the port budgets again on the extracted wires and repairs once more, with delay cells at the hold endpoints that the repair leaves; a pass whose incremental route stops on DRT-1231 runs again with every net routed from its guides (flow/eco_pass.sh); `make final` builds from it |
 | `make signoff` | for each outline the flow to GDS from a clean checkout, the whole `signoff run` and `make own-checks`, then compare_pins.py on the two final DEFs; fails where one fails |
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
