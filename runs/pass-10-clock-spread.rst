@@ -199,4 +199,6 @@ What is left
 - No rebuild from a clean checkout was run; the stages were rerun where
   their inputs' content changed, and the stamps of the first four repair
   passes were rewritten after each change to the repair scripts, since
-  those passes issue the same commands.
+  those passes issue the same commands. The same was done for the clock
+  and global-route stages after commit ce3f30d, which only moved a shared
+  proc.
