@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test pytest bench early model formal picture picture-routed signoff signoff-narrow own-checks clean
+.PHONY: all test pytest bench early model formal picture picture-routed signoff signoff-full signoff-narrow narrow-final own-checks clean
 
 all: place
 
@@ -42,24 +42,47 @@ formal:
 
 # whole sign-off from a clean checkout: for each outline the flow to GDS, the
 # sign-off command and the project's own checks on the final layout and
-# netlist, then the pins of the two outlines compared
-signoff: build/mpc/final.gds
+# netlist, then the pins of the two outlines compared. The two outlines are
+# built side by side (a make of two jobs), the full one with THREADS and the
+# reduced one with NARROW_THREADS, 14 of the machine's 15 cores; routing
+# repeats only at a fixed count, so the counts are part of the result. Each
+# outline's verdict is kept in build/signoff/status, so that one failing
+# outline neither stops the other nor the pin comparison.
+NARROW_THREADS ?= 6
+SIGNOFF_CORES ?= 8
+STATUS_DIR := build/signoff/status
+signoff:
+	@mkdir -p $(STATUS_DIR); rm -f $(STATUS_DIR)/*
+	-@$(MAKE) --no-print-directory -j2 signoff-full signoff-narrow
 	@status=0; \
-	signoff run signoff/mpc.toml --out build/signoff/mpc --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-narrow || status=1; \
+	for outline in full narrow; do \
+	  verdict=$$(cat $(STATUS_DIR)/$$outline 2>/dev/null || echo missing); \
+	  echo "signoff: $$outline outline exit $$verdict"; \
+	  [ "$$verdict" = 0 ] || status=1; \
+	done; \
 	$(PYTHON) scripts/compare_pins.py build/mpc/final.def build/mpc_narrow/final.def || status=1; \
+	exit $$status
+
+# sign-off of the full outline alone
+signoff-full: build/mpc/final.gds
+	@mkdir -p $(STATUS_DIR); status=0; \
+	signoff run signoff/mpc.toml -j $(SIGNOFF_CORES) --out build/signoff/mpc --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo $$status > $(STATUS_DIR)/full; \
 	exit $$status
 
 # sign-off of the reduced outline alone
 # The build folder is given, because this make exports its own to the next.
 # The frozen check reads the full outline's final database.
 NARROW := OUTLINE=narrow BUILD_DIR=build/mpc_narrow
-signoff-narrow:
-	$(MAKE) --no-print-directory $(NARROW) final
-	@status=0; \
-	signoff run signoff/mpc_narrow.toml --out build/signoff/mpc_narrow --record || status=1; \
+NARROW_RUN := $(NARROW) THREADS=$(NARROW_THREADS) ROUTE_THREADS=$(NARROW_THREADS) ECO_THREADS=$(NARROW_THREADS)
+narrow-final: build/mpc/synth.v
+	$(MAKE) --no-print-directory $(NARROW_RUN) final
+signoff-narrow: narrow-final build/mpc/final.gds
+	@mkdir -p $(STATUS_DIR); status=0; \
+	signoff run signoff/mpc_narrow.toml -j $(SIGNOFF_CORES) --out build/signoff/mpc_narrow --record || status=1; \
 	$(MAKE) --no-print-directory $(NARROW) own-checks || status=1; \
+	echo $$status > $(STATUS_DIR)/narrow; \
 	exit $$status
 
 # own checks, each run even when an earlier one fails
