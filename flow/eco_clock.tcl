@@ -471,7 +471,7 @@ proc advance_branch {input late buffers} {
     set best_distance $distance
   }
   if {$best eq ""} {
-    puts "eco: $name [format %.3f $left] ns late, no buffer of its tree within reach is early enough"
+    advance_branch_far $input $wanted $left $buffers $below
     return
   }
   set need [expr {$wanted - [arrival [[clock_output $best] getName /]]}]
@@ -480,6 +480,53 @@ proc advance_branch {input late buffers} {
   connect_pin [get_nets -of_objects [get_pins [[clock_output $best] getName /]]] $pin
   set added [chain_delays $input $need]
   puts "eco: $name [format %.3f $left] ns late, hung on [$best getName] [format %.0f [ord::dbu_to_microns $best_distance]] um away with [llength $added] delay cells"
+}
+
+# Hang a late branch on a far buffer through a repeater
+# Where no buffer of its tree within eco_port_reach is early enough, the
+# branch may hang on one up to eco_far_reach away that leads the wanted
+# arrival by eco_far_lead, through a clock buffer placed beside that buffer
+# to drive the long wire, with delay cells at the branch for the rest. In
+# the reduced outline, bank 3's read gate took its clock 490 um back south
+# from the top of the tree, 0.57 ns late, while the trunk passes 530 um
+# east of it; the leaves of bank 1's write gate reach their registers 460
+# um north across the bank's SRAM, 0.72 ns late, and its gate lies 470 um
+# from them.
+set far_repeater_count 0
+proc advance_branch_far {input wanted left buffers below} {
+  set name [$input getName /]
+  lassign [$input getAvgXY] found input_x input_y
+  set reach [ord::microns_to_dbu $::eco_far_reach]
+  set best ""
+  foreach buffer $buffers {
+    if {[dict exists $below [$buffer getName]]} continue
+    lassign [[clock_output $buffer] getAvgXY] found x y
+    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
+    if {[arrival [[clock_output $buffer] getName /]] > $wanted - $::eco_far_lead} continue
+    set best $buffer
+    set best_distance $distance
+    set best_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {$best eq ""} {
+    puts "eco: $name [format %.3f $left] ns late, no buffer of its tree within reach is early enough"
+    return
+  }
+  set pin [get_pins $name]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin [get_nets -of_objects [get_pins [[clock_output $best] getName /]]] $pin
+  # A reconnected pin leaves a net that insert_buffer refuses (EST-0104).
+  estimate_parasitics -placement
+  read_corner_spefs $::build_dir/$::eco_input
+  insert_buffer -buffer_cell $::eco_far_repeater -load_pins $pin -location $best_location \
+    -buffer_name eco_far_repeater_$::far_repeater_count -net_name eco_far_repeater_net_$::far_repeater_count
+  incr ::far_repeater_count
+  set repeater [net_driver [$input getNet]]
+  [[$repeater findITerm X] getNet] setSigType CLOCK
+  [[$repeater findITerm A] getNet] setSigType CLOCK
+  set need [expr {$wanted - [arrival $name]}]
+  set added [chain_delays $input $need]
+  puts "eco: $name [format %.3f $left] ns late, hung on [$best getName] [format %.0f [ord::dbu_to_microns $best_distance]] um away through [$repeater getName] with [llength $added] delay cells"
 }
 
 # Group the port registers of a clock by the branch above them

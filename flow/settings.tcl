@@ -275,6 +275,13 @@ set eco_port_reach 300
 # ns, is moved too, so that the spread stays within 2 x 0.45 ns at ss
 # against the plan's 1.0 ns.
 set eco_spread_late 0.45
+# A late branch with no early enough buffer within eco_port_reach may hang
+# on one up to eco_far_reach away, in um, that leads its wanted arrival by
+# eco_far_lead, in ns, through an eco_far_repeater beside that buffer; the
+# lead covers the repeater and the long wire after it.
+set eco_far_reach 600
+set eco_far_lead 0.3
+set eco_far_repeater sky130_fd_sc_hd__clkbuf_16
 # The last pass removes antenna diodes further than this from every gate of
 # their net, in um. Repair places them beside the gate that they protect.
 set eco_diode_reach 50
