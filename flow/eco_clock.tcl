@@ -430,6 +430,27 @@ proc chain_delays {input need} {
   return $added
 }
 
+# The nearest buffer whose output is within a reach in um of a clock input
+# and arrives no later than a time in ns, with its distance in dbu
+# Buffers below the input, and branches hung through a far repeater in
+# this pass, are left out.
+proc nearest_early_buffer {input buffers below reach latest} {
+  lassign [$input getAvgXY] found input_x input_y
+  set reach [ord::microns_to_dbu $reach]
+  set best ""
+  set best_distance 0
+  foreach buffer $buffers {
+    if {[dict exists $below [$buffer getName]] || [dict exists $::far_hung [$buffer getName]]} continue
+    lassign [[clock_output $buffer] getAvgXY] found x y
+    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
+    if {[arrival [[clock_output $buffer] getName /]] > $latest} continue
+    set best $buffer
+    set best_distance $distance
+  }
+  return [list $best $best_distance]
+}
+
 # Bring a late branch earlier by a lateness in ns
 # Delay cells just above the branch go first. What is left hangs the branch
 # on the nearest buffer of its tree that is early enough, within
@@ -457,19 +478,9 @@ proc advance_branch {input late buffers} {
   }
   if {$left <= $::clock_balance_tolerance} return
 
-  lassign [$input getAvgXY] found input_x input_y
   set below [buffers_below $input]
-  set reach [ord::microns_to_dbu $::eco_port_reach]
-  set best ""
-  foreach buffer $buffers {
-    if {[dict exists $below [$buffer getName]] || [dict exists $::far_hung [$buffer getName]]} continue
-    lassign [[clock_output $buffer] getAvgXY] found x y
-    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
-    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
-    if {[arrival [[clock_output $buffer] getName /]] > $wanted + $::clock_balance_tolerance} continue
-    set best $buffer
-    set best_distance $distance
-  }
+  lassign [nearest_early_buffer $input $buffers $below $::eco_port_reach \
+             [expr {$wanted + $::clock_balance_tolerance}]] best best_distance
   if {$best eq ""} {
     advance_branch_far $input $wanted $left $buffers $below
     return
@@ -499,23 +510,14 @@ set far_repeater_count 0
 set far_hung {}
 proc advance_branch_far {input wanted left buffers below} {
   set name [$input getName /]
-  lassign [$input getAvgXY] found input_x input_y
-  set reach [ord::microns_to_dbu $::eco_far_reach]
-  set best ""
-  foreach buffer $buffers {
-    if {[dict exists $below [$buffer getName]] || [dict exists $::far_hung [$buffer getName]]} continue
-    lassign [[clock_output $buffer] getAvgXY] found x y
-    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
-    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
-    if {[arrival [[clock_output $buffer] getName /]] > $wanted - $::eco_far_lead} continue
-    set best $buffer
-    set best_distance $distance
-    set best_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
+  lassign [nearest_early_buffer $input $buffers $below $::eco_far_reach \
+             [expr {$wanted - $::eco_far_lead}]] best best_distance
   if {$best eq ""} {
     puts "eco: $name [format %.3f $left] ns late, no buffer of its tree within reach is early enough"
     return
   }
+  lassign [[clock_output $best] getAvgXY] found x y
+  set best_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   # A clock gate that drives the long wire's repeater is sized up first:
   # the write gate's sdlclkp_1, with the repeater added, gave 0.58 ns of
   # slew at ss, and the repeater took 0.55 ns.

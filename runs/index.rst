@@ -341,3 +341,30 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4939 full, 0.4990 reduced
+   * - :doc:`signoff-01-clean-checkout`, full outline
+     - 36dad0e (clean checkout, ``make signoff``)
+     - synthesis to GDS, whole sign-off run (SIGNOFF PASS), own checks pass
+     - +0.160 (sign-off, extracted)
+     - 0
+     - +0.087 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4939
+   * - :doc:`release-1.3`, full outline
+     - 36dad0e (the clean-checkout databases)
+     - release run (SIGNOFF PASS)
+     - +0.160 (sign-off)
+     - 0
+     - +0.087 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4939
+   * - :doc:`pass-11-far-branches`, reduced outline
+     - 58f9c7c (fourth repair pass of pass 10)
+     - GDS and whole sign-off run (SIGNOFF PASS), check_clocks.py fails
+     - +0.027 (sign-off, extracted)
+     - 0
+     - +0.095 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4991
