@@ -432,15 +432,14 @@ proc chain_delays {input need} {
 
 # The nearest buffer whose output is within a reach in um of a clock input
 # and arrives no later than a time in ns, with its distance in dbu
-# Buffers below the input, and branches hung through a far repeater in
-# this pass, are left out.
+# Buffers below the input are left out.
 proc nearest_early_buffer {input buffers below reach latest} {
   lassign [$input getAvgXY] found input_x input_y
   set reach [ord::microns_to_dbu $reach]
   set best ""
   set best_distance 0
   foreach buffer $buffers {
-    if {[dict exists $below [$buffer getName]] || [dict exists $::far_hung [$buffer getName]]} continue
+    if {[dict exists $below [$buffer getName]]} continue
     lassign [[clock_output $buffer] getAvgXY] found x y
     set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
     if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
@@ -502,12 +501,8 @@ proc advance_branch {input late buffers} {
 # from the top of the tree, 0.57 ns late, while the trunk passes 530 um
 # east of it; the leaves of bank 1's write gate reach their registers 460
 # um north across the bank's SRAM, 0.72 ns late, and its gate lies 470 um
-# from them. A branch hung so is no hanging point for the next: its
-# arrival is an estimate of the long wire, which routing made 0.66 ns
-# later for the write gate's first leaf, and the second leaf, hung on it,
-# then ended 0.67 ns after the mean.
+# from them.
 set far_repeater_count 0
-set far_hung {}
 proc advance_branch_far {input wanted left buffers below} {
   set name [$input getName /]
   lassign [nearest_early_buffer $input $buffers $below $::eco_far_reach \
@@ -518,13 +513,6 @@ proc advance_branch_far {input wanted left buffers below} {
   }
   lassign [[clock_output $best] getAvgXY] found x y
   set best_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  # A clock gate that drives the long wire's repeater is sized up first:
-  # the write gate's sdlclkp_1, with the repeater added, gave 0.58 ns of
-  # slew at ss, and the repeater took 0.55 ns.
-  set master [[$best getMaster] getName]
-  if {[string match $::clock_gate_pattern $master] && $master ne $::eco_far_gate} {
-    replace_cell [get_cells [$best getName]] [lindex [get_lib_cells */$::eco_far_gate] 0]
-  }
   set pin [get_pins $name]
   disconnect_pin [get_nets -of_objects $pin] $pin
   connect_pin [get_nets -of_objects [get_pins [[clock_output $best] getName /]]] $pin
@@ -535,8 +523,6 @@ proc advance_branch_far {input wanted left buffers below} {
     -buffer_name eco_far_repeater_$::far_repeater_count -net_name eco_far_repeater_net_$::far_repeater_count
   incr ::far_repeater_count
   set repeater [net_driver [$input getNet]]
-  dict set ::far_hung [[$input getInst] getName] 1
-  dict set ::far_hung [$repeater getName] 1
   [[$repeater findITerm X] getNet] setSigType CLOCK
   [[$repeater findITerm A] getNet] setSigType CLOCK
   set need [expr {$wanted - [arrival $name]}]

@@ -282,7 +282,6 @@ set eco_spread_late 0.45
 set eco_far_reach 600
 set eco_far_lead 0.3
 set eco_far_repeater sky130_fd_sc_hd__clkbuf_16
-set eco_far_gate sky130_fd_sc_hd__sdlclkp_4
 # The last pass removes antenna diodes further than this from every gate of
 # their net, in um. Repair places them beside the gate that they protect.
 set eco_diode_reach 50
