@@ -654,11 +654,14 @@ that you time.
 Sign-off status
 ---------------
 
-Both outlines pass the sign-off command on their pass-10 databases
-(SIGNOFF PASS). Every own check passes on the full outline. On the
-reduced outline every own check passes but the ``clk`` register spread.
-No rebuild from a clean checkout has been run. The table gives the main
-figures of the latest layout.
+Release 1.3 is built by one ``make signoff`` from a clean checkout (run
+record "Clean-checkout sign-off 1"), which rebuilt the pass-10 databases
+of both outlines byte for byte. Both outlines pass the sign-off command
+and its release bars (SIGNOFF PASS), and compare_pins.py passes. Every
+own check passes on the full outline. On the reduced outline every own
+check passes but the ``clk`` register spread, so the block as a whole is
+not signed off. The table gives the main figures of these databases, the
+ones of the hand-off views.
 
 .. list-table::
    :header-rows: 1

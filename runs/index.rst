@@ -350,15 +350,24 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4939
-   * - :doc:`release-1.3`, full outline
+   * - :doc:`signoff-01-clean-checkout`, reduced outline
+     - 36dad0e (the same ``make signoff``)
+     - synthesis to GDS, whole sign-off run (SIGNOFF PASS), check_clocks.py fails
+     - +0.048 (sign-off, extracted)
+     - 0
+     - +0.096 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4990
+   * - :doc:`release-1.3`
      - 36dad0e (the clean-checkout databases)
-     - release run (SIGNOFF PASS)
-     - +0.160 (sign-off)
+     - release runs of both outlines
+     - +0.160 full, +0.048 reduced (sign-off)
      - 0
-     - +0.087 (sign-off, ff)
+     - +0.087 full, +0.096 reduced (sign-off, ff)
      - 0
      - 0
-     - 0.4939
+     - 0.4939 full, 0.4990 reduced
    * - :doc:`pass-11-far-branches`, reduced outline
      - 58f9c7c (fourth repair pass of pass 10)
      - GDS and whole sign-off run (SIGNOFF PASS), check_clocks.py fails
@@ -368,3 +377,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4991
+   * - :doc:`pass-11-far-branches`, pass 11b, reduced outline
+     - 8bd802e (fourth repair pass of pass 10)
+     - GDS and whole sign-off run (SIGNOFF FAIL on setup), check_clocks.py fails
+     - -0.077 (sign-off, extracted, one endpoint)
+     - -0.077
+     - +0.097 (sign-off, ff)
+     - 0
+     - 0
+     - 0.4993

@@ -117,12 +117,64 @@ came out at 0.169 pF of wire. Without that register the spread is
 3.981 ns against the 3.727 ns estimate, and its registers lie within the
 0.45 ns band.
 
+Pass 11b at commit 8bd802e
+--------------------------
+
 Commit 8bd802e takes both findings into the pass: a branch hung through a
 far repeater is no hanging point for a later branch, and a clock gate
 that drives a far repeater is sized up to sdlclkp_4 (``eco_far_gate``).
 Its estimate on the same ``eco4`` database: the second leaf hangs on the
 gate's first buffer through a repeater of its own, the first leaf gets a
-delay cell, and the spread is again -0.442 to 0.445 ns.
+delay cell, and the spread is again -0.442 to 0.445 ns::
+
+  eco: clock_leaf_6110181/A 0.724 ns late, hung on u_bank\[1\].u_pipe.u_write_gate.u_cell 473 um away through eco_far_repeater_113564 with 1 delay cells
+  eco: clock_leaf_6210182/A 0.652 ns late, hung on clkbuf_0_u_bank\[1\].u_pipe.u_write_gate.gclk 487 um away through eco_far_repeater_213566 with 0 delay cells
+  eco: eco5 port registers, 21 cells added, 1 moved, 0 resized, 46 nets changed
+
+Run from the same ``eco4`` database in a build folder of its own, at 6
+threads and the lowest priority: fifth pass 4,087 s, last pass 2,146 s
+(both routed again in full after DRT-1231), finish 128 s, GDS 10 s.
+check_clocks.py on the fifth pass's extracted wires read ``clk`` 5.264 to
+6.316 ns at ss (1.052 ns), and on the final database::
+
+  check_clocks: FAIL clk skew at ss_100C_1v60: registers 5.269 to 6.375 ns, skew 1.106, limit 1.000
+  check_clocks: PASS clk skew at ff_n40C_1v95: registers 1.959 to 2.324 ns, skew 0.365, limit 0.400
+
+The second leaf is now inside the band; the first leaf's eight SRAM
+address registers end the spread at 0.652 ns after the mean (the delay
+cell that the estimate asked for is too much once routed). Both far
+wires of bank 1 run round the bank's SRAM: the first one's routed wire
+came out at 0.169 pF in pass 11, about twice what its 473 um Manhattan
+length gives on met3, the layer that the estimate takes for clock nets.
+The estimate from placement cannot see that detour, so it misjudges a far
+branch by 0.25 ns (bank 3's gate, on the trunk) to 0.66 ns (bank 1's
+leaf). Not tried: measuring the far branches on a global route of the changed
+nets before their delay cells are chosen.
+
+``signoff run signoff/mpc_narrow.toml --record`` on pass 11b (its own
+worktree; rows not committed)::
+
+  SIGNOFF FAIL mpc_narrow (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+  slack setup/func/ss_100C_1v60 fail -0.076902 ns (at least 0), scan_in[0] to u_fit.bin_word[810]$_DFF_P_/SCD; 1 of 16665 endpoints miss, by 0.0769 ns in all
+
+This is the 3 mm path from ``scan_in[0]`` to the fit engine, whose input
+budget counts from the mean clock arrival (5.723 ns at ss here, 5.705 ns
+in pass 11): the last pass's full reroute after DRT-1231 took it below
+zero, as in pass 9. Hold +0.097 ns at ff, port registers 0.394 ns from
+the mean.
+
+Outcome
+-------
+
+Pass 11b is worse than pass 11: it fails sign-off and its spread (1.106
+ns) is no better. The flow keeps pass 11's rule: the commit that adds
+this section takes 8bd802e's two rules out again, keeping the one search
+procedure that the near and far hangs share. Its choices on the reduced
+outline's ``eco4`` database, printed in STA alone, are line for line
+those of pass 11's fifth pass, and on the full outline's those of pass
+10's. The reduced outline's clock spread stays on the pending list with
+pass 11's figures: three attempts (pass 10's spread moves, pass 11's far
+branches, pass 11b's rules) have not brought it within 1.0 ns at ss.
 
 The full outline
 ----------------

@@ -23,26 +23,32 @@ the met4 supply straps give the even vertical lines. It is made by
 ## Status
 
 The full outline is signed off: one `make signoff` from a clean checkout
-of commit 36dad0e rebuilt it from synthesis to GDS, its `signoff run
---record` ended in SIGNOFF PASS (29 checks passed) and every own check
-passed (check_floorplan.py, check_clocks.py, scan_shift.py through all
-eight chains, reset_xcheck.py); its release run at the same commit also
-passed (SIGNOFF PASS, 30 passed, the record check among them)
+of commit 36dad0e rebuilt both outlines from synthesis to GDS, and the
+full outline's `signoff run --record` ended in SIGNOFF PASS (29 checks
+passed) with every own check passing (check_floorplan.py,
+check_clocks.py, scan_shift.py through all eight chains,
+reset_xcheck.py); its release run at the same commit passed too
+(SIGNOFF PASS, 30 passed)
 ([runs/signoff-01-clean-checkout.rst](runs/signoff-01-clean-checkout.rst),
-[runs/release-1.3.rst](runs/release-1.3.rst)). Every stage's DEF came
-out byte for byte that of pass 10
-([runs/pass-10-clock-spread.rst](runs/pass-10-clock-spread.rst)), which
-had been built stage by stage.
+[runs/release-1.3.rst](runs/release-1.3.rst)). Every stage's DEF of both
+outlines came out byte for byte that of pass 10
+([runs/pass-10-clock-spread.rst](runs/pass-10-clock-spread.rst)).
 
-The block as a whole is not signed off: the reduced outline passes the
-sign-off command (pass 10: SIGNOFF PASS, 30 passed with the frozen check)
-but fails check_clocks.py on its `clk` register spread, and at this
-commit its part of the same clean-checkout `make signoff` was still
-running. Pass 11
-([runs/pass-11-far-branches.rst](runs/pass-11-far-branches.rst), commit
-58f9c7c) narrowed the spread from 1.330 to 1.123 ns at ss (limit 1.0) and
-from 0.468 to 0.386 ns at ff (limit 0.4) and passed sign-off; commit
-8bd802e is the next attempt, not yet run to the end.
+The block as a whole is not signed off. In the same run the reduced
+outline passed the sign-off command (SIGNOFF PASS, 30 passed, the frozen
+check against the full outline among them) and compare_pins.py passed,
+but check_clocks.py failed on its `clk` register spread (1.330 ns at ss
+against the plan's 1.0 ns, 0.468 ns at ff against 0.4), so the make ended
+in an error. Three attempts have not closed that spread; the best, pass
+11 ([runs/pass-11-far-branches.rst](runs/pass-11-far-branches.rst)),
+reached 1.123 ns at ss and 0.386 ns at ff and passed sign-off, and its
+rule is in the flow from commit 58f9c7c on, after the release commit.
+
+At head, the flow differs from the release commit only in the fifth
+repair pass's far-branch rule. Its choices on the full outline's
+fourth-pass database are those of pass 10, so the full outline's
+databases do not change; the reduced outline's are pass 11's. No
+clean-checkout `make signoff` has been run at head.
 
 **RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
 called for an RTL change. An RTL change needs a reason from a report, a
@@ -77,28 +83,36 @@ Closed:
 - compare_pins.py finds every west, north and south pin of the two
   outlines identical and no east pin (pass 10);
 - the flow repeats: a clean-checkout `make signoff` (both outlines side by
-  side, 8 and 6 threads) rebuilt pass 10's databases byte for byte.
+  side, 8 and 6 threads) rebuilt pass 10's databases byte for byte;
+- release 1.3 on those databases: both outlines pass the release bars.
 
 Open:
 
 - check_clocks.py on the reduced outline (signoff/pending): its `clk`
-  registers spread 1.330 ns at ss and 0.468 ns at ff (pass 10 and the
-  clean-checkout run) against the plan's 1.0 and 0.4 ns. Bank 3's read
-  gate takes its clock 490 um back south from the top of the tree, and
-  the leaves of bank 1's write gate cross the bank's SRAM on met1 and
-  met2; the leaves were 0.49 to 0.88 ns late, beyond the repair pass's
-  300 um reach. Pass 11's far-branch fallback left one SRAM address
-  register 0.671 ns late (1.123 ns at ss, 0.386 ns at ff passes); the
-  fix of commit 8bd802e is being run. Sign-off's own clock checks pass;
+  registers spread 1.330 ns at ss and 0.468 ns at ff in the clean-checkout
+  run against the plan's 1.0 and 0.4 ns. Bank 3's read gate takes its
+  clock 490 um back south from the top of the tree, and bank 1's write
+  gate reaches its SRAM address registers 460 um north across the bank's
+  SRAM; their leaves were 0.49 to 0.88 ns late, beyond the repair pass's
+  300 um reach. Pass 11 hung them on buffers up to 600 um away and left
+  one leaf's registers 0.65 to 0.67 ns late (1.123 ns at ss; 0.386 ns at
+  ff passes), because the placement estimate misses the long wire's
+  detour round the SRAM; pass 11b (a gate sized up, no hanging on a far
+  branch) reached 1.106 ns but failed setup by 0.077 ns on the
+  `scan_in[0]` path and was taken out again. Sign-off's own clock checks
+  pass;
 - the four-state simulation runs on netlists only, because Icarus 13
   cannot elaborate rtl/mpc_fit_engine.sv (an unpacked array assigned by
   generate index and read in another generate block);
 - no chip-level timing has been run with the hand-off views;
-- the reduced outline's part of the clean-checkout `make signoff` and its
-  release run had not ended at this commit: every one of its repair
-  passes stops on DRT-1231 and is routed again in full (45 to 50 minutes
-  a pass at 6 threads), so its part takes about six hours against the
-  full outline's three.
+- no clean-checkout `make signoff` has been run at head (commit 58f9c7c's
+  far-branch rule is not in the release);
+- every repair pass of the reduced outline stops on DRT-1231 and is routed
+  again in full (45 to 50 minutes a pass at 6 threads), so a clean-checkout
+  `make signoff` takes about six hours, against three for the full
+  outline alone; the reduced outline's setup margin on the `scan_in[0]`
+  path to the fit engine (+0.048 ns in the release, +0.027 ns in pass 11)
+  moves with each full reroute.
 
 The repair passes judge each change on the wires of the pass before. When
 an incremental route stops with DRT-1231 (a pin without an access point),
@@ -116,9 +130,9 @@ clocks check reads the clock-pin slew at tt, and its electrical check the
 
 Layout figures are sign-off's on the routed databases of pass 10 in
 runs/pass-10-clock-spread.rst (RTL of commit 0e76e58), which the
-clean-checkout `make signoff` of commit 36dad0e rebuilt byte for byte in
-the full outline and through the third repair pass in the reduced one
-(runs/signoff-01-clean-checkout.rst). Paths and power that
+clean-checkout `make signoff` of commit 36dad0e rebuilt byte for byte
+(runs/signoff-01-clean-checkout.rst); they are the databases of release
+1.3. Paths and power that
 touch the SRAMs rest on their typical-only Liberty and are estimates.
 
 | Target (statement of work) | Full outline | Reduced outline |
@@ -138,17 +152,22 @@ touch the SRAMs rest on their typical-only Liberty and are estimates.
 | one channel's fit at most 1,200 cycles at one bin per cycle | 1,044 cycles (bench_fit_cycles), `FIT_BINS` = 1 | same netlist |
 | all 32 channels refitted in each 1 ms epoch (75,000 cycles) | 33,412 cycles (bench_refit_cycles) | same netlist |
 | about 38,000 cells | 36,933 synthesized, 35,457 cells at sign-off without buffers and ties | 36,933 synthesized |
-| clock spread (plan: 1.0 ns at ss, 0.4 ns at ff) | met: 0.978 and 0.361 ns (check_clocks.py) | missed: 1.330 and 0.468 ns (check_clocks.py, on the pending list) |
-| sign-off | SIGNOFF PASS (29 passed) from a clean-checkout `make signoff`, every own check passes, release run passes | SIGNOFF PASS (30 passed, pass 10); check_clocks.py fails |
+| clock spread (plan: 1.0 ns at ss, 0.4 ns at ff) | met: 0.978 and 0.361 ns (check_clocks.py) | missed: 1.330 and 0.468 ns (check_clocks.py, on the pending list; pass 11 at head's flow: 1.123 and 0.386 ns) |
+| sign-off | SIGNOFF PASS (29 passed) from a clean-checkout `make signoff`, every own check passes, release run passes | SIGNOFF PASS (30 passed) from the same `make signoff`, release run passes; check_clocks.py fails |
 
 ## Release
 
-Release 1.3 is run at commit 36dad0e on the databases of the
-clean-checkout `make signoff` ([runs/release-1.3.rst](runs/release-1.3.rst)).
-The full outline's release run ends in SIGNOFF PASS (30 passed, the record
-check among them); the reduced outline's was not yet run at this commit.
-Release 1.2 ([runs/release-1.2.rst](runs/release-1.2.rst)) passed on both
-outlines' stage-by-stage pass-10 databases; releases 1.1 and 1.0
+Release 1.3 is at commit 36dad0e, on the databases that a clean-checkout
+`make signoff` of that commit rebuilt
+([runs/release-1.3.rst](runs/release-1.3.rst)). `signoff run --release`
+ends in SIGNOFF PASS on both outlines: 30 checks passed on the full one
+and 31 on the reduced one (frozen and record among them).
+Nothing is open in either configuration, and the record check finds the
+main figures at their committed rows. The block is still not signed off,
+since check_clocks.py fails on the reduced outline's `clk` spread (on the
+pending list with its cause and best figure). Release 1.2
+([runs/release-1.2.rst](runs/release-1.2.rst)) was run on the same
+databases built stage by stage; releases 1.1 and 1.0
 ([runs/release-1.1.rst](runs/release-1.1.rst),
 [runs/release-1.0.rst](runs/release-1.0.rst)) were made with the clocks
 class open.
