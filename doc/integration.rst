@@ -487,31 +487,80 @@ during shift.
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``aresetn`` high, run both clocks at 25 MHz in phase, and shift all eight
 chains together for at least as many cycles as the longest chain.
-scripts/scan_shift.py does this in simulation on the final netlist, and it
-passes on both outlines of pass 10.
+scripts/scan_shift.py does this in simulation on a netlist. It traces every
+chain before it simulates and prints a line
+``scan_shift: PASS chain k: N flops, scan_in[k] to scan_out[k]`` for each,
+so you can read the lengths from the netlist that you receive with
+``python3 scripts/scan_shift.py build/mpc/views/mpc.v``.
+
+Each chain starts and ends on the free flops of its domain nearest its
+pins. The rest of the domain is cut by x into one stripe for each chain,
+chains 0 to 6 west to east in the order of their pins, and each stripe is
+walked north up its west half and back south down its east half. No flop is
+placed south of banks 0 and 4, so the chain ends stand in the central
+channel above them, 620 to 820 um from the pins. The runs between the ends
+and a stripe are links from flop to flop, which have a whole clock period,
+and the port paths keep to the south of the die. A reset synchronizer's
+second stage always follows its first, and no chain ends on a first stage.
+
+The scan stage (flow/scan.tcl) stitched the full outline's chains as shown
+below, with each distance taken from the cell centre to the pin. The
+reduced outline's chains have the same lengths, and their ends are bank 4
+flops too.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
      - Flops
-     - Run
-   * - 0 to 6
+     - First flop, from ``scan_in[k]``
+     - Last flop, to ``scan_out[k]``
+   * - 0
      - ``clk``
-     - 1,061 to 1,062 each, 7,430 in all
-     - Pass 10 (scan_shift.py on the final netlist)
+     - 1,061
+     - ``u_bank[4].u_pipe.queue_valid[1]$_DFF_PN0_``, 734 um
+     - ``u_bank[4].u_pipe.capture_update$_DFF_PN0_``, 665 um
+   * - 1
+     - ``clk``
+     - 1,061
+     - ``u_bank[4].u_pipe.queue_valid[0]$_DFF_PN0_``, 736 um
+     - ``u_bank[4].u_pipe.queue_valid[2]$_DFF_PN0_``, 664 um
+   * - 2
+     - ``clk``
+     - 1,062
+     - ``u_bank[4].u_pipe.capture_address[5]$_DFF_P_``, 730 um
+     - ``u_bank[4].u_pipe.queue_write[1]$_DFFE_PN0P_``, 657 um
+   * - 3
+     - ``clk``
+     - 1,061
+     - ``u_bank[4].u_pipe.queue_write[0]$_DFFE_PN0P_``, 722 um
+     - ``u_bank[4].u_pipe.queue_read[1]$_DFFE_PN0P_``, 654 um
+   * - 4
+     - ``clk``
+     - 1,062
+     - ``u_bank[4].u_pipe.load_valid$_DFF_PN0_``, 718 um
+     - ``u_bank[4].u_pipe.queue_read[0]$_DFFE_PN0P_``, 645 um
+   * - 5
+     - ``clk``
+     - 1,061
+     - ``u_bank[4].u_pipe.queue_valid[3]$_DFF_PN0_``, 712 um
+     - ``u_bank[4].u_pipe.macro_op[1]$_DFF_PN0_``, 646 um
+   * - 6
+     - ``clk``
+     - 1,062
+     - ``u_bank[4].u_pipe.g_queue_entry[1].stored_addr[5]$_DFF_P_``, 712 um
+     - ``u_bank[4].u_pipe.transport_read_n$_DFF_PN1_``, 640 um
    * - 7
      - ``aclk``
      - 151
-     - Pass 10 (scan_shift.py on the final netlist)
+     - ``u_axi_reset.stage1_n$_DFF_P_``, 717 um
+     - ``u_core_reset.stage2_n$_DFF_P_``, 805 um
 
-scan_shift.py printed these counts on the full outline's final netlist
-(1,061 or 1,062 flops in chains 0 to 6, 151 in chain 7). To read them from the netlist that you receive, run
-``python3 scripts/scan_shift.py build/mpc/views/mpc.v``, which traces every
-chain before it simulates and prints a line
-``scan_shift: PASS chain k: N flops, scan_in[k] to scan_out[k]`` for each.
-Chains 0 to 6 lie west to east in the order of their pins.
+scan_shift.py passed on the final netlists of both outlines of pass 10,
+whose chains had the same lengths but ends up to 3.5 mm from their pins,
+and on netlists written from both outlines' scan databases with the
+stitching above.
 
 Supplies
 --------

@@ -39,6 +39,18 @@ proc centre {inst} {
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Centre of a pin in microns
+proc pin_centre {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Manhattan distance between points {x y}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # Order points {inst x y} in bands of scan_band_height, up or down
 proc serpentine {points direction} {
   set bands [dict create]
@@ -80,23 +92,9 @@ if {[lsort [dict keys $domains]] ne [lsort [dict keys $scan_chains]]} {
   error "scan: clock domains [dict keys $domains], expected [dict keys $scan_chains]"
 }
 
-# Cut each domain into stripes by x and walk each stripe up its west half and down its east half
-set chain_flops [dict create]
-dict for {port chains} $scan_chains {
-  set flops [lsort -real -index 1 [dict get $domains $port]]
-  set count [llength $chains]
-  set total [llength $flops]
-  for {set i 0} {$i < $count} {incr i} {
-    set stripe [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set path [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] up] \
-                     [serpentine [lrange $stripe $half end] down]]
-    dict set chain_flops [lindex $chains $i] [lmap point $path {lindex $point 0}]
-  }
-}
-
-# Put each synchronizer's second stage right after its first
-# The first stage then drives nothing but the second stage, in both modes.
+# Pair each synchronizer's first stage with its second
+set sync_second [dict create]
+set sync_first [dict create]
 foreach first $first_stages {
   set second ""
   foreach iterm [[[$first findITerm Q] getNet] getITerms] {
@@ -107,6 +105,75 @@ foreach first $first_stages {
   if {$second eq ""} {
     error "scan: no second stage after [$first getName]"
   }
+  dict set sync_second $first $second
+  dict set sync_first $second $first
+}
+
+# Take the free flop nearest a pin from points, with its synchronizer partner
+# A head is never a second stage and a tail never a first stage, so that a
+# synchronizer at a chain end keeps its two stages in order.
+proc take_end {points_name pin_name end} {
+  upvar $points_name points
+  set pin [pin_centre $pin_name]
+  set best ""
+  foreach point $points {
+    set inst [lindex $point 0]
+    if {[dict exists [expr {$end eq "head" ? $::sync_first : $::sync_second}] $inst]} continue
+    set gap [distance $pin [lrange $point 1 2]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  set members [list $best]
+  if {$end eq "head" && [dict exists $::sync_second $best]} {
+    lappend members [dict get $::sync_second $best]
+  } elseif {$end eq "tail" && [dict exists $::sync_first $best]} {
+    set members [list [dict get $::sync_first $best] $best]
+  }
+  foreach inst $members {
+    set index [lsearch -exact -index 0 $points $inst]
+    set points [lreplace $points $index $index]
+  }
+  return $members
+}
+
+# Give each chain the flops nearest its pins as its ends
+# Most flops are the fit engine's, in the north band, so a stripe's own walk
+# can start 2 to 3 mm from the south pins, where the port budget leaves under
+# 3 ns. The long runs are left to links between flops, which have a period.
+set chain_flops [dict create]
+dict for {port chains} $scan_chains {
+  set flops [dict get $domains $port]
+  set count [llength $chains]
+  set total [llength $flops]
+  set heads [dict create]
+  set tails [dict create]
+  foreach chain $chains {
+    dict set heads $chain [take_end flops "scan_in\[$chain\]" head]
+    dict set tails $chain [take_end flops "scan_out\[$chain\]" tail]
+  }
+
+  # Cut the rest into stripes by x and walk each up its west half and down its east half
+  set flops [lsort -real -index 1 $flops]
+  set start 0
+  for {set i 0} {$i < $count} {incr i} {
+    set chain [lindex $chains $i]
+    set ends [concat [dict get $heads $chain] [dict get $tails $chain]]
+    set size [expr {($i + 1) * $total / $count - $i * $total / $count - [llength $ends]}]
+    set stripe [lrange $flops $start [expr {$start + $size - 1}]]
+    incr start $size
+    set half [expr {[llength $stripe] / 2}]
+    set path [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] up] \
+                     [serpentine [lrange $stripe $half end] down]]
+    dict set chain_flops $chain [concat [dict get $heads $chain] [lmap point $path {lindex $point 0}] \
+                                        [dict get $tails $chain]]
+  }
+}
+
+# Put each synchronizer's second stage right after its first
+# The first stage then drives nothing but the second stage, in both modes.
+dict for {first second} $sync_second {
   dict for {chain flops} $chain_flops {
     set flops [lsearch -all -inline -not -exact $flops $second]
     set position [lsearch -exact $flops $first]
@@ -140,6 +207,7 @@ proc output_net {iterm} {
 }
 
 # Stitch each chain from scan_in to scan_out
+set stitched_length 0.0
 dict for {chain flops} [lsort -stride 2 -integer -index 0 $chain_flops] {
   set last [lindex $flops end]
   if {[lsearch -exact $first_stages $last] >= 0} {
@@ -176,8 +244,21 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chain_flops] {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts "scan: chain $chain [llength $flops] flops, [[lindex $flops 0] getName] to [$last getName]"
+
+  # Report the ends and the stitched length
+  set points [lmap inst $flops {centre $inst}]
+  set head_gap [distance [pin_centre $input_name] [lindex $points 0]]
+  set tail_gap [distance [lindex $points end] [pin_centre "scan_out\[$chain\]"]]
+  set length [expr {$head_gap + $tail_gap}]
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set length [expr {$length + [distance [lindex $points [expr {$i - 1}]] [lindex $points $i]]}]
+  }
+  set stitched_length [expr {$stitched_length + $length}]
+  puts [format "scan: chain %d %d flops, %s %.0f um from %s, %s %.0f um to scan_out\[%d\], %.3f mm stitched" \
+          $chain [llength $flops] [[lindex $flops 0] getName] $head_gap $input_name \
+          [$last getName] $tail_gap $chain [expr {$length / 1000}]]
 }
+puts [format "scan: %.3f mm stitched in all, pin to pin" [expr {$stitched_length / 1000}]]
 
 # Join every scan enable to scan_en
 set enable_net [buffered_net scan_en]

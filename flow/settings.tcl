@@ -142,6 +142,10 @@ set scan_chains {clk {0 1 2 3 4 5 6} aclk {7}}
 set scan_band_height 50.0
 set scan_port_buffer sky130_fd_sc_hd__buf_4
 set sync_first_stages {u_core_reset.stage1* u_axi_reset.stage1*}
+# Each chain starts and ends on the free flops nearest its pins, and
+# check_floorplan.py holds both ends within this distance of them, in um. No
+# flop stands south of banks 0 and 4, so the nearest are 620 to 810 um away.
+set scan_end_reach 1000
 
 # Clock tree
 # Both trees start at their pins on the south edge. The SRAM clock pins are

@@ -177,6 +177,13 @@ def enable_source(design, net, driver_net):
     return None
 
 
+def pin_gap(design, instance, pin):
+    """Manhattan distance from an instance's origin to a pin, in um."""
+    _, x, y, _ = design["components"][instance]
+    pin_x, pin_y = design["pins"][pin][2]
+    return abs(x - pin_x) + abs(y - pin_y)
+
+
 def trace_chains(design, checker, settings):
     """Follow each scan chain from scan_in[k] to scan_out[k] through SCD and Q."""
     loads = {}
@@ -227,6 +234,11 @@ def trace_chains(design, checker, settings):
         last = flops[-1] if flops else ""
         checker.check(f"chain {chain} end", not any(fnmatch.fnmatchcase(last, p) for p in first_stages),
                       f"ends on {last}")
+        if flops:
+            gaps = [pin_gap(design, flops[0], f"scan_in[{chain}]"), pin_gap(design, last, f"scan_out[{chain}]")]
+            checker.check(f"chain {chain} reach", max(gaps) <= settings["scan_end_reach"],
+                          f"first flop {gaps[0]:.0f} um from scan_in[{chain}], last {gaps[1]:.0f} um from "
+                          f"scan_out[{chain}] (limit {settings['scan_end_reach']:.0f} um)")
         lengths.setdefault(chain_clocks[chain], []).append(len(flops))
     for clock, counts in sorted(lengths.items()):
         checker.check(f"chain balance {clock}", max(counts) - min(counts) <= 1,
