@@ -482,6 +482,35 @@ higher in the tree; a gate's clock pin is not a register clock pin, so its
 slew is not held to the 150 ps limit, and the flow prints every leaf net
 beyond the reach after the clock and global-route stages.
 
+No leaf net may have loads on two sides of a macro, because the router
+takes such a net round the macro on met1 and met2 at about twice its
+Manhattan length, which no placement estimate sees. In the reduced outline
+of release 1.3 bank 3's read gate clocked registers on both sides of its
+SRAM, and its leaf net came out 0.55 ns slow at ss. The clock stage
+therefore sorts the register pins of every clock gate into sides: pins
+within 150 um of each other with no macro between them are on one side,
+and groups whose nearest pins see each other past every macro are one
+side too. A gate with registers on several sides is cloned for each side
+but the largest, on the same enable, test enable and clock, and each clone
+is placed with its own registers and named after the gate and the side's
+direction (for example ``u_bank[3].u_pipe.u_read_gate.u_cell_south``).
+Any tree net whose register loads still lie on several sides after the
+tree builder gets a leaf buffer per side, as a long leaf does.
+
+A branch whose registers arrive late is hung on the nearest buffer of its
+own tree, within 250 um, that leads its wanted arrival by no more than
+0.3 ns, and never on one that a macro parts from it or from a register of
+the buffer's net. Walking up the branch's own tree, as the flow did up to
+release 1.3, fed bank 3's read gate of the reduced outline from the top of
+the tree, 490 um back south, while the trunk passed 530 um east of it. A
+branch that no buffer within reach fits still takes the lowest buffer
+above it that is early enough, and a buffer takes one new branch per
+balance round. The clock and global-route stages write the register
+spread of both clocks on their estimated wires and run
+scripts/check_clocks.py on it, so that a tree that misses the plan is seen
+before detailed routing. There the check only reports, and it binds on the
+final layout.
+
 The trees are balanced on estimated wires, and detailed routing moves some
 branches by up to 0.5 ns. The repair on the routed database therefore mends
 the trees on the extracted wires before it repairs timing. An ungated leaf

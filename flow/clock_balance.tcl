@@ -22,6 +22,162 @@ proc gate_above {iterm} {
   return ""
 }
 
+# Macro boxes with their halo, in database units
+proc macro_boxes {} {
+  if {[info exists ::macro_boxes]} {
+    return $::macro_boxes
+  }
+  set ::macro_boxes {}
+  set halo [ord::microns_to_dbu $::macro_halo]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $::macro_boxes
+}
+
+# Find a macro that overlaps the box of two points, if any
+proc macro_between {x1 y1 x2 y2} {
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box [macro_boxes] {
+    lassign $box name box_low_x box_low_y box_high_x box_high_y
+    if {$high_x > $box_low_x && $low_x < $box_high_x && $high_y > $box_low_y && $low_y < $box_high_y} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Find a macro that blocks both L-shaped wires between two points, if any
+proc macro_detour {x1 y1 x2 y2} {
+  set blocked {}
+  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+    lassign $corner corner_x corner_y
+    set name [macro_between $x1 $y1 $corner_x $corner_y]
+    if {$name eq ""} {
+      set name [macro_between $corner_x $corner_y $x2 $y2]
+    }
+    if {$name eq ""} {
+      return ""
+    }
+    lappend blocked $name
+  }
+  return [lindex $blocked 0]
+}
+
+# Find the root of a point's set, halving the path
+proc side_root {parents_name i} {
+  upvar 1 $parents_name parents
+  while {$parents($i) != $i} {
+    set parents($i) $parents($parents($i))
+    set i $parents($i)
+  }
+  return $i
+}
+
+# Sort the register and gate clock pins of a net into sides of the macros
+# Pins group when a chain of pins joins them, each within clock_side_link
+# of the next with no macro between the two, and groups that no macro parts
+# are one side. The sides come largest first, each as {count {{x y iterm} ...}}.
+proc load_sides {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![leaf_load $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set points [lsort -integer -index 0 $points]
+  set count [llength $points]
+  set link [ord::microns_to_dbu $::clock_side_link]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $points $j] x2 y2
+      if {$x2 - $x1 > $link} break
+      if {abs($y2 - $y1) + $x2 - $x1 > $link} continue
+      set root_i [side_root parent $i]
+      set root_j [side_root parent $j]
+      if {$root_i == $root_j || [macro_between $x1 $y1 $x2 $y2] ne ""} continue
+      set parent($root_j) $root_i
+    }
+  }
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend groups [side_root parent $i] [lindex $points $i]
+  }
+
+  # Join groups that only distance parts
+  # Groups join when the nearest two pins of the two have an L-shaped wire
+  # between them that passes no macro.
+  set groups [dict values $groups]
+  set group_count [llength $groups]
+  for {set i 0} {$i < $group_count} {incr i} {
+    set owner($i) $i
+  }
+  for {set i 0} {$i < $group_count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $group_count} {incr j} {
+      set root_i [side_root owner $i]
+      set root_j [side_root owner $j]
+      if {$root_i != $root_j && [groups_meet [lindex $groups $i] [lindex $groups $j]]} {
+        set owner($root_j) $root_i
+      }
+    }
+  }
+  set sides {}
+  for {set i 0} {$i < $group_count} {incr i} {
+    dict lappend sides [side_root owner $i] {*}[lindex $groups $i]
+  }
+  set sides [dict values $sides]
+  return [lsort -integer -decreasing -index 0 [lmap members $sides {list [llength $members] $members}]]
+}
+
+# Tell whether the nearest pins of two groups see each other past the macros
+proc groups_meet {first second} {
+  set best ""
+  foreach point $first {
+    lassign $point x1 y1
+    foreach other $second {
+      lassign $other x2 y2
+      set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set pair [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return [expr {[macro_detour {*}$pair] eq ""}]
+}
+
+# Tell a register or clock gate clock pin
+proc leaf_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] || [string match $::clock_gate_pattern [$master getName]]}]
+}
+
+# Count the tree nets whose register and gate loads lie on several sides of a macro
+proc report_side_leaves {label} {
+  set split {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sides [load_sides $net]
+    if {[llength $sides] > 1} {
+      lappend split [list [$net getName] [lmap side $sides {lindex $side 0}]]
+    }
+  }
+  puts "clock: $label, [llength $split] tree nets with loads on several sides of a macro"
+  foreach entry [lrange $split 0 9] {
+    puts "clock:   [lindex $entry 0] loads by side [join [lindex $entry 1] {, }]"
+  }
+}
+
 # Slow-corner arrival of a pin in ns
 proc arrival {pin_name} {
   return [expr {[get_property [get_pins $pin_name] arrival_max_rise]}]
@@ -95,10 +251,137 @@ proc insert_delay {iterms need} {
   incr ::delay_index
 }
 
-# Find the tree net above a clock input where its registers would reach the target
-# The input is a gate's CLK or a leaf buffer's A pin.
+# Clock buffers below a tree net, down to the gates and registers
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch $::cts_buffers $master] < 0 && ![dict exists $::clock_delay_cells $master]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      if {[lsearch $::cts_buffers $master] >= 0} {
+        lappend found $inst
+      }
+      lappend nets $output
+    }
+  }
+  return $found
+}
+
+# Output pin of a tree buffer or clock gate
+proc clock_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  return $output
+}
+
+# Buffers at and below a clock input, which a branch must not hang on
+proc buffers_below {input} {
+  set found {}
+  set inst [$input getInst]
+  if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+    return $found
+  }
+  set insts [list $inst]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    dict set found [$inst getName] 1
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[lsearch $::cts_buffers $master] >= 0 || [dict exists $::clock_delay_cells $master]} {
+        lappend insts $load
+      }
+    }
+  }
+  return $found
+}
+
+# Tell whether a macro parts a point from a register or gate load of a net
+proc leaf_across {output x y} {
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![leaf_load $iterm]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {[macro_detour $x $y $load_x $load_y] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest buffer whose output is within a reach in um of a clock input
+# and arrives between two times in ns, with its distance in dbu
+# Buffers below the input are left out, and so are those that a macro
+# parts from it or from a register of their net, since the wire round the
+# macro is longer than the estimate (twice its Manhattan length round bank
+# 1's SRAM in the reduced outline).
+proc nearest_early_buffer {input buffers below reach latest {earliest ""}} {
+  lassign [$input getAvgXY] found input_x input_y
+  set reach [ord::microns_to_dbu $reach]
+  set best ""
+  set best_distance 0
+  foreach buffer $buffers {
+    if {[dict exists $below [$buffer getName]]} continue
+    lassign [[clock_output $buffer] getAvgXY] found x y
+    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
+    if {[macro_detour $x $y $input_x $input_y] ne "" || [leaf_across [clock_output $buffer] $input_x $input_y]} continue
+    set output_arrival [arrival [[clock_output $buffer] getName /]]
+    if {$output_arrival > $latest || ($earliest ne "" && $output_arrival < $earliest)} continue
+    set best $buffer
+    set best_distance $distance
+  }
+  return [list $best $best_distance]
+}
+
+# Find the tree net nearest a clock input where its registers would reach the target
+# The input is a gate's CLK or a leaf buffer's A pin. It may hang on any
+# buffer of its own tree, the trunk for a gate or an ungated leaf and the
+# gate's tree for a gated leaf, but its own driver and those below it. The
+# nearest buffer whose output leads the wanted arrival by no more than
+# clock_branch_overshoot wins. Walking up the branch's own tree instead fed
+# bank 3's read gate of the reduced outline from the top of the tree, 490 um
+# back south, while the trunk passed 530 um east of it. The walk is kept
+# for a branch that no buffer within reach fits, and there takes the lowest
+# buffer above the branch that is early enough. A buffer takes one new
+# branch a round, since every branch hung on it slows the rest of its loads.
+set round_hangs {}
 proc higher_net {clock_input late} {
   set wanted [expr {[arrival [$clock_input getName /]] - $late}]
+  set gate [gate_above $clock_input]
+  if {$gate eq ""} {
+    set buffers [tree_buffers [$::block findNet clk]]
+  } else {
+    set buffers [list $gate {*}[tree_buffers [[$gate findITerm GCLK] getNet]]]
+  }
+  set below [buffers_below $clock_input]
+  set driver [net_driver [$clock_input getNet]]
+  if {$driver ne ""} {
+    dict set below [$driver getName] 1
+  }
+  foreach name $::round_hangs {
+    dict set below $name 1
+  }
+  lassign [nearest_early_buffer $clock_input $buffers $below $::clock_branch_reach \
+             [expr {$wanted + $::clock_balance_tolerance}] [expr {$wanted - $::clock_branch_overshoot}]] best distance
+  if {$best ne ""} {
+    lappend ::round_hangs [$best getName]
+    puts "clock: [$clock_input getName /] [format %.3f $late] ns late, to [$best getName]\
+      [format %.0f [ord::dbu_to_microns $distance]] um away"
+    return [[clock_output $best] getNet]
+  }
+
+  # Walk up the branch's own tree
   set net [$clock_input getNet]
   set best $net
   while {[set driver [net_driver $net]] ne ""} {
@@ -210,6 +493,7 @@ proc balance_branches {} {
   for {set round 1} {$round <= $::clock_delay_rounds} {incr round} {
     set delays {}
     set moves {}
+    set ::round_hangs {}
     dict for {gate entries} $by_gate {
       set offset [expr {[mean_latency $entries] - $::target}]
       if {$gate eq "" || abs($offset) <= $::clock_balance_tolerance} {

@@ -3,9 +3,73 @@
 source flow/setup.tcl
 source flow/stage_report.tcl
 source flow/clock_balance.tcl
+source flow/clock_spread.tcl
 load_stage $build_dir/scan.odb constraints/mpc_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+
+# Name a side by its direction from the main side's centre
+proc side_direction {main members} {
+  foreach {name group} [list main $main side $members] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set centre_x($name) [expr {double($sum_x) / [llength $group]}]
+    set centre_y($name) [expr {double($sum_y) / [llength $group]}]
+  }
+  set dx [expr {$centre_x(side) - $centre_x(main)}]
+  set dy [expr {$centre_y(side) - $centre_y(main)}]
+  if {abs($dy) >= abs($dx)} {
+    return [expr {$dy > 0 ? "north" : "south"}]
+  }
+  return [expr {$dx > 0 ? "east" : "west"}]
+}
+
+# Clone each clock gate whose registers lie on several sides of a macro
+# Bank 3's read gate of the reduced outline clocked registers on both sides
+# of its SRAM, and its leaf net ran 440 um round the macro on met1 and met2,
+# 0.55 ns at ss, which no later balance could see before routing. Each side
+# with registers gets a gate of its own on the same enable, test enable and
+# clock, named after the gate and the side's direction from the largest one.
+set clone_count 0
+foreach gate [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$gate getMaster] getName]]} continue
+  set sides [load_sides [[$gate findITerm GCLK] getNet]]
+  if {[llength $sides] < 2} continue
+  set main [lindex $sides 0 1]
+  set total [tcl::mathop::+ {*}[lmap side $sides {lindex $side 0}]]
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  set used {}
+  foreach side [lrange $sides 1 end] {
+    set members [lindex $side 1]
+    set direction [side_direction $main $members]
+    set suffix $direction
+    for {set k 2} {[dict exists $used $suffix]} {incr k} {
+      set suffix ${direction}_$k
+    }
+    dict set used $suffix 1
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gclk_net getName]_$suffix"]
+    $net setSigType [$gclk_net getSigType]
+    [$clone findITerm GCLK] connect $net
+    foreach point $members {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[lrange [lindex $members 0] 0 1]
+    $clone setPlacementStatus PLACED
+    puts "cts: [$clone getName] clones [$gate getName] for [llength $members] of $total registers ($direction)"
+    incr clone_count
+  }
+}
+puts "cts: $clone_count clock gates cloned for registers on another side of a macro"
 
 # Place each clock gate on the register nearest its registers' centre
 # The placer leaves gates where their enable logic is, up to 500 um from the
@@ -110,11 +174,8 @@ foreach clock {clk aclk} {
 # farthest load left. The net then drives buffers only and stays on the
 # clock layers, the repeaters below shorten it, and each new leaf is short.
 # Every register of the net gains the same stage, so the net stays
-# balanced within itself.
-proc leaf_load {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isSequential] || [string match $::clock_gate_pattern [$master getName]]}]
-}
+# balanced within itself. A net whose loads lie on several sides of a
+# macro is split so too, each side on buffers of its own.
 set reach [ord::microns_to_dbu $clock_leaf_reach]
 set group_size [ord::microns_to_dbu $clock_leaf_group]
 set long_leaves {}
@@ -134,21 +195,33 @@ foreach net [$block getNets] {
     set farthest [expr {max($farthest, $distance)}]
     lappend loads [list $distance $iterm $x $y]
   }
-  if {$farthest > $reach} {
-    lappend long_leaves [list $net $loads]
+  set sides [load_sides $net]
+  if {$farthest > $reach || [llength $sides] > 1} {
+    set side_loads {}
+    foreach side $sides {
+      lappend side_loads [lmap point [lindex $side 1] {
+        lassign $point x y iterm
+        list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+      }]
+    }
+    lappend long_leaves [list $net $side_loads]
   }
 }
 set leaf_count 0
 foreach entry $long_leaves {
-  lassign $entry net loads
-  foreach group [group_loads $loads $group_size] {
+  lassign $entry net side_loads
+  set groups {}
+  foreach loads $side_loads {
+    lappend groups {*}[group_loads $loads $group_size]
+  }
+  foreach group $groups {
     insert_buffer -buffer_cell $clock_leaf_driver \
       -load_pins [lmap load $group {get_pins [[lindex $load 1] getName /]}] \
       -location [group_location $group] -buffer_name clock_leaf_$leaf_count -net_name clock_leaf_net_$leaf_count
     incr leaf_count
   }
 }
-puts "cts: [llength $long_leaves] leaf nets beyond [format %.0f $clock_leaf_reach] um, $leaf_count leaf buffers added"
+puts "cts: [llength $long_leaves] leaf nets beyond [format %.0f $clock_leaf_reach] um or on several sides of a macro, $leaf_count leaf buffers added"
 
 # Repeat long clock wires
 # Wires of a millimetre or more, such as the root net after the move above,
@@ -283,6 +356,7 @@ estimate_parasitics -global_routing
 foreach scene [list $report_corner $hold_corner] {
   report_clock_latency -scenes $scene -digits 3
 }
+report_clock_spread cts
 set parasitics_source placement
 foreach net [$block getNets] {
   $net clearGuides
@@ -307,6 +381,7 @@ check_placement -verbose
 global_connect
 
 report_long_leaves "cts"
+report_side_leaves "cts"
 estimate_parasitics -placement
 report_stage cts
 write_db $build_dir/cts.odb

@@ -338,62 +338,6 @@ proc port_registers {} {
   return $found
 }
 
-# Clock buffers below a tree net, down to the gates and registers
-proc tree_buffers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[lsearch $::cts_buffers $master] < 0 && ![dict exists $::clock_delay_cells $master]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output eq "NULL"} continue
-      if {[lsearch $::cts_buffers $master] >= 0} {
-        lappend found $inst
-      }
-      lappend nets $output
-    }
-  }
-  return $found
-}
-
-# Output pin of a tree buffer or clock gate
-proc clock_output {inst} {
-  set output [$inst findITerm X]
-  if {$output eq "NULL"} {
-    set output [$inst findITerm GCLK]
-  }
-  return $output
-}
-
-# Buffers at and below a clock input, which a branch must not hang on
-proc buffers_below {input} {
-  set found {}
-  set inst [$input getInst]
-  if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
-    return $found
-  }
-  set insts [list $inst]
-  while {[llength $insts]} {
-    set insts [lassign $insts inst]
-    dict set found [$inst getName] 1
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL"} continue
-    foreach iterm [$output getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[lsearch $::cts_buffers $master] >= 0 || [dict exists $::clock_delay_cells $master]} {
-        lappend insts $load
-      }
-    }
-  }
-  return $found
-}
-
 # Chain delay cells ahead of a clock input, longest first, to cover a need
 set port_delay_count 0
 proc chain_delays {input need} {
@@ -428,26 +372,6 @@ proc chain_delays {input need} {
     incr ::port_delay_count
   }
   return $added
-}
-
-# The nearest buffer whose output is within a reach in um of a clock input
-# and arrives no later than a time in ns, with its distance in dbu
-# Buffers below the input are left out.
-proc nearest_early_buffer {input buffers below reach latest} {
-  lassign [$input getAvgXY] found input_x input_y
-  set reach [ord::microns_to_dbu $reach]
-  set best ""
-  set best_distance 0
-  foreach buffer $buffers {
-    if {[dict exists $below [$buffer getName]]} continue
-    lassign [[clock_output $buffer] getAvgXY] found x y
-    set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
-    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
-    if {[arrival [[clock_output $buffer] getName /]] > $latest} continue
-    set best $buffer
-    set best_distance $distance
-  }
-  return [list $best $best_distance]
 }
 
 # Bring a late branch earlier by a lateness in ns

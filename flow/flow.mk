@@ -54,8 +54,8 @@ PLACE_GLOBAL_FILES := flow/setup.tcl flow/place_global.tcl $(FLOW_SDC)
 PLACE_FILES := flow/setup.tcl flow/place.tcl $(FLOW_SDC)
 REPORT_FILES := flow/setup.tcl flow/report.tcl $(FLOW_SDC)
 SCAN_FILES := flow/setup.tcl flow/scan.tcl $(FLOW_SDC)
-CTS_FILES := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
-GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
+CTS_FILES := flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl flow/clock_spread.tcl flow/stage_report.tcl $(FLOW_SDC)
+GROUTE_FILES := flow/setup.tcl flow/groute.tcl flow/clock_balance.tcl flow/clock_spread.tcl flow/stage_report.tcl $(FLOW_SDC)
 DROUTE_FILES := flow/setup.tcl flow/droute.tcl flow/stage_report.tcl $(FLOW_SDC)
 ECO_FILES := flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/eco_pass.sh flow/eco.tcl flow/eco_clock.tcl flow/eco_nets.tcl flow/clock_balance.tcl flow/stage_report.tcl $(FLOW_SDC)
 FINAL_FILES := flow/setup.tcl flow/parasitics.tcl flow/finish.tcl flow/stage_report.tcl flow/clock_spread.tcl $(FLOW_SDC)
@@ -163,9 +163,17 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/place.odb $(STAMP_DIR)/scan.md5
 	$(call run_logged,scan,$(OPENROAD_RUN) flow/scan.tcl)
 	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) $(BUILD_DIR)/scan.def
 
+# The clock spread is judged on the estimated wires of the clock and global
+# route stages, before detailed routing, and binds only on the final layout.
+define estimate_clocks
+	@$(PYTHON) scripts/check_clocks.py $(BUILD_DIR)/reports/$(1)_clock_spread.txt \
+	  || echo "$(1): clock spread over the plan on the estimated wires"
+endef
+
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan.odb $(STAMP_DIR)/cts.md5
 	$(call run_logged,cts,$(OPENROAD_RUN) flow/cts.tcl)
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
+	$(call estimate_clocks,cts)
 
 # SRAM LEF with antenna gate areas on its inputs
 $(SRAM_LEF): $(STAMP_DIR)/sram_lef.md5
@@ -174,6 +182,7 @@ $(SRAM_LEF): $(STAMP_DIR)/sram_lef.md5
 $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/cts.odb $(SRAM_LEF) $(STAMP_DIR)/groute.md5
 	$(call run_logged,groute,$(OPENROAD_RUN) flow/groute.tcl)
 	@cat $(BUILD_DIR)/reports/groute_summary.txt
+	$(call estimate_clocks,groute)
 
 $(BUILD_DIR)/droute.odb: $(BUILD_DIR)/groute.odb $(STAMP_DIR)/droute.md5
 	$(call run_logged,droute,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl)

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/stage_report.tcl
 source flow/clock_balance.tcl
+source flow/clock_spread.tcl
 set ::clock_tree_built 1
 
 load_stage $build_dir/cts.odb constraints/mpc_func.sdc
@@ -116,6 +117,8 @@ tee -file $build_dir/reports/groute_antennas.rpt -quiet {check_antennas -verbose
 
 report_clock_layers "after repair and antennas"
 report_long_leaves "groute"
+report_side_leaves "groute"
 estimate_parasitics -global_routing
 report_stage groute
+report_clock_spread groute
 write_db $build_dir/groute.odb

@@ -161,6 +161,11 @@ set cts_cluster_diameter 60
 set sram_clock_pins {clk0 clk1}
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp*
 set clock_gate_driver sky130_fd_sc_hd__sdlclkp_4
+# A clock gate's registers are on one side of the macros when a chain of
+# them joins, each within this distance of the next with no macro between,
+# in um. A bank SRAM with its halo is 432 um tall, and each channel holds
+# its stages at a few um apart.
+set clock_side_link 150
 # Clock gates are clustered like registers, about one bank stage apart.
 set cts_gate_cluster_size 8
 set cts_gate_cluster_diameter 150
@@ -173,6 +178,14 @@ set clock_delay_cells {
   sky130_fd_sc_hd__clkbuf_2 0.18
 }
 set clock_balance_tolerance 0.15
+# A late branch hangs on the nearest buffer of its tree within this reach,
+# in um, that leads its wanted arrival by no more than the overshoot, in
+# ns, about one buffer level at ss. The reach is that of a leaf net, since
+# a gate's clock pin is routed like a register's: bank 3's capture gate,
+# hung on a leaf buffer 689 um away, came out 1.7 ns late on the global
+# route.
+set clock_branch_reach 250
+set clock_branch_overshoot 0.3
 # Tree drivers get repeaters towards loads further than this, in um.
 set clock_repeater sky130_fd_sc_hd__clkbuf_8
 set clock_repeater_distance 400
