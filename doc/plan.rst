@@ -536,13 +536,22 @@ longest delay cell that does not make it late, and then repairs slew,
 capacitance, setup and hold.
 
 Each pass routes the nets that it changed among the kept wires. The
-incremental route can stop with DRT-1231, a pin without an access point,
-on a pin that no edit touched (in pass 8 the first pass stopped so on the
-reset pins of unchanged registers near the north edge, in both outlines),
-and the router cannot route again in the same session after such a stop.
-flow/eco_pass.sh then runs the pass again in a new session where, once the
-changed nets have their global route, every net loses its wires and is
-routed afresh from its guides, as the detailed route stage routed them.
+router cuts its wires at the edges of its routing tiles, which lie on
+gcell lines, and saves a cut end without extension, as it saves a wire
+end at a pin. Read back in a later session, such an end inside a pin of
+the same net puts the pin into the tile beyond the line, and where none of
+the pin's access points lies in that tile the route stops with DRT-1231, a
+pin without an access point, on a pin that no edit touched. The long met1
+reset pins of the registers are where this happens: the reduced outline's
+detailed route stage database of pass 12 stops so with no edit at all, on
+the reset pin of ``s_axi_rdata[22]``, after one cut end on x = 1,110.9 um.
+Before each route of a pass the flow therefore unroutes every net with a
+wire end on a gcell line inside one of its own pins, so that it is routed
+again from its guides, and prints how many. Should a route still stop on
+DRT-1231, flow/eco_pass.sh runs the pass again in a new session where,
+once the changed nets have their global route, every net loses its wires
+and is routed afresh from its guides. Each pass prints whether it was
+routed incrementally or in full.
 
 The slew repair judges a net by its placement estimate, which does not see
 a long net that the router put on met1 and met2. A 1.2 mm net of the

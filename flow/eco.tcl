@@ -72,6 +72,74 @@ proc record_design {} {
   }
 }
 
+# Unroute the nets whose wires end inside their own pin on a gcell line
+# The router cuts its wires at the edges of its routing tiles, which lie on
+# gcell lines, and saves a cut end without extension, as it saves a wire end
+# at a pin. Read back, such an end inside a pin puts the pin in the tile
+# beyond the cut, and if none of the pin's access points lies in that tile
+# the route stops with DRT-1231, even on a database that no edit touched
+# (met1 reset pins of registers). These nets are routed again from their
+# guides.
+proc unroute_cut_pins {} {
+  set grid [$::block getGCellGrid]
+  set lines_x [lsort -integer [$grid getGridX]]
+  set lines_y [lsort -integer [$grid getGridY]]
+  set decoder [odb::dbWireDecoder]
+  set unrouted {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+
+    # Collect the cut ends on gcell lines
+    set ends {}
+    set points {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set points {}
+        continue
+      } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+        lappend points [list {*}[$decoder getPoint] -1]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lappend points [$decoder getPoint_ext]
+      } else {
+        continue
+      }
+      if {[llength $points] < 2} continue
+      lassign $points first second
+      set horizontal [expr {[lindex $first 1] == [lindex $second 1]}]
+      set lines [expr {$horizontal ? $lines_x : $lines_y}]
+      foreach point $points {
+        lassign $point x y extension
+        if {$extension == 0 && [lsearch -sorted -integer -exact $lines [expr {$horizontal ? $x : $y}]] >= 0} {
+          lappend ends [list $x $y]
+        }
+      }
+      set points [list $second]
+    }
+
+    # Unroute the net if one of them lies inside one of its pins
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set inside 0
+    foreach end $ends {
+      lassign $end x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+        }
+      }
+    }
+    if {$inside} {
+      odb::dbWire_destroy $wire
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "eco: [llength $unrouted] nets with a cut end inside a pin unrouted[expr {[llength $unrouted] ? " ([join $unrouted {, }])" : ""}]"
+}
+
 # Route the changed nets
 # With ECO_FULL_ROUTE=1 every net loses its wires and is routed again from
 # its guides. flow/eco_pass.sh runs a pass so when its incremental route
@@ -79,6 +147,7 @@ proc record_design {} {
 # after that stop cannot be routed again in the same session.
 set eco_full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] ? $::env(ECO_FULL_ROUTE) : 0}]
 proc eco_detailed_route {} {
+  unroute_cut_pins
   detailed_route -output_drc $::build_dir/reports/${::eco_output}_drc.rpt \
     -droute_end_iter $::eco_droute_iterations -verbose 1
 }
@@ -310,3 +379,4 @@ write_def $build_dir/$eco_output.def
 if {$violations} {
   error "eco: $violations router violations left after $eco_droute_iterations rounds"
 }
+puts "eco: $eco_output routed [expr {$eco_full_route ? "in full from its guides" : "incrementally"}]"
