@@ -386,3 +386,21 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4993
+   * - :doc:`pass-12-clock-sides`, full outline
+     - 8ced1fe, e034c3b (repair passes from the second)
+     - GDS and whole sign-off run (SIGNOFF FAIL on record alone), check_floorplan.py fails on utilization
+     - +0.526 (sign-off, extracted)
+     - 0
+     - +0.052 (sign-off, ff)
+     - 0
+     - 0
+     - 0.5049
+   * - :doc:`pass-12-clock-sides`, reduced outline
+     - 8ced1fe, e034c3b (second repair pass)
+     - second repair pass, in a folder of its own from the first
+     - +0.492 after the first repair pass (flow extraction; -0.485 at detailed route)
+     - 0
+     - +0.017 after the first repair pass (flow extraction, ff)
+     - 0
+     - 0
+     - 0.4778 at detailed route

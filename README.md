@@ -22,37 +22,46 @@ the met4 supply straps give the even vertical lines. It is made by
 
 ## Status
 
-The full outline is signed off: one `make signoff` from a clean checkout
-of commit 36dad0e rebuilt both outlines from synthesis to GDS, and the
-full outline's `signoff run --record` ended in SIGNOFF PASS (29 checks
-passed) with every own check passing (check_floorplan.py,
-check_clocks.py, scan_shift.py through all eight chains,
-reset_xcheck.py); its release run at the same commit passed too
-(SIGNOFF PASS, 30 passed)
+Release 1.3 (commit 36dad0e) is the release. One `make signoff` from a
+clean checkout of that commit rebuilt both outlines from synthesis to GDS;
+the full outline ended in SIGNOFF PASS (29 checks passed) with every own
+check passing, and the reduced outline passed the sign-off command
+(SIGNOFF PASS, 30 passed) and compare_pins.py, but check_clocks.py failed
+on its `clk` register spread (1.330 ns at ss against the plan's 1.0 ns,
+0.468 ns at ff against 0.4), so the make ended in an error
 ([runs/signoff-01-clean-checkout.rst](runs/signoff-01-clean-checkout.rst),
-[runs/release-1.3.rst](runs/release-1.3.rst)). Every stage's DEF of both
-outlines came out byte for byte that of pass 10
-([runs/pass-10-clock-spread.rst](runs/pass-10-clock-spread.rst)).
+[runs/release-1.3.rst](runs/release-1.3.rst)). The block is not signed
+off.
 
-The block as a whole is not signed off. In the same run the reduced
-outline passed the sign-off command (SIGNOFF PASS, 30 passed, the frozen
-check against the full outline among them) and compare_pins.py passed,
-but check_clocks.py failed on its `clk` register spread (1.330 ns at ss
-against the plan's 1.0 ns, 0.468 ns at ff against 0.4), so the make ended
-in an error. Three attempts have not closed that spread; the best, pass
-11 ([runs/pass-11-far-branches.rst](runs/pass-11-far-branches.rst)),
-reached 1.123 ns at ss and 0.386 ns at ff and passed sign-off, and its
-rule is in the flow from commit 58f9c7c on, after the release commit.
+Head's flow differs from the release in three ways, each rebuilt from the
+scan stage in pass 12
+([runs/pass-12-clock-sides.rst](runs/pass-12-clock-sides.rst)):
 
-At head, the flow differs from the release commit only in the fifth
-repair pass's far-branch rule. Its choices on the full outline's
-fourth-pass database are those of pass 10, so the full outline's
-databases do not change; the reduced outline's are pass 11's. No
-clean-checkout `make signoff` has been run at head.
+- the clock stage clones a clock gate for each side of a macro that its
+  registers lie on, splits any tree net whose loads lie on two sides, and
+  hangs a late branch on the nearest buffer of its tree within 250 um that
+  fits, instead of the top of its own tree. check_clocks.py runs on the
+  estimated wires of the clock and global-route stages: the `clk` spread
+  at global route is 0.681 ns (full) and 0.918 ns (reduced) at ss, and on
+  the reduced outline's extracted detailed route 1.274 ns against 6.526 ns
+  with the release's flow;
+- each scan chain starts and ends on the flops nearest its pins (618 to
+  815 um away), so no scan port path crosses the die;
+- the repair passes unroute, before each route, the nets whose wire the
+  router cut on a gcell line inside one of their own pins, the cause of
+  the DRT-1231 stops, and now route incrementally.
 
-**RTL freeze** is declared at commit 0e76e58 (`FIT_BINS` = 1). No pass has
-called for an RTL change. An RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+In pass 12 the full outline was built to GDS with head's clock stage
+and scan stitching, and its repair passes routed incrementally. Every
+layout check of `signoff run` passed (29, the equivalence check with six
+cloned clock gates among them), with setup +0.526 ns at ss, hold +0.052
+ns at ff and the `clk` registers within 0.888 ns at ss and 0.334 ns at ff
+(check_clocks.py passes). The run ends in SIGNOFF FAIL on the record
+check alone, because its setup slack and cell area left the rows that
+release 1.3 recorded, and check_floorplan.py fails on utilization
+(42.73% against 42.7%). The reduced outline was built to detailed route
+and through its first two repair passes; its final layout has not been
+run, so its clock spread on the final layout is still open.
 
 Closed:
 
@@ -84,42 +93,45 @@ Closed:
   outlines identical and no east pin (pass 10);
 - the flow repeats: a clean-checkout `make signoff` (both outlines side by
   side, 8 and 6 threads) rebuilt pass 10's databases byte for byte;
-- release 1.3 on those databases: both outlines pass the release bars.
+- release 1.3 on those databases: both outlines pass the release bars;
+- at head, the clock stage clones a gate per side of a macro and leaves
+  no tree net with loads on two sides of one (0 on both outlines at the
+  clock and global-route stages of pass 12), and the full outline's `clk`
+  registers end within 0.888 ns at ss;
+- at head, each scan chain starts and ends on the flops nearest its pins,
+  618 to 815 um away, which check_floorplan.py holds within 1,000 um, and
+  the stage summaries give the worst path of each port group (pass 12);
+- at head, the DRT-1231 stops are traced to wire ends that the router cut
+  on a gcell line inside a pin, and every repair pass of pass 12 that ran
+  with the change routed incrementally.
 
 Open:
 
 - check_clocks.py on the reduced outline (signoff/pending): its `clk`
-  registers spread 1.330 ns at ss and 0.468 ns at ff in the clean-checkout
-  run against the plan's 1.0 and 0.4 ns. Bank 3's read gate takes its
-  clock 490 um back south from the top of the tree, and bank 1's write
-  gate reaches its SRAM address registers 460 um north across the bank's
-  SRAM; their leaves were 0.49 to 0.88 ns late, beyond the repair pass's
-  300 um reach. Pass 11 hung them on buffers up to 600 um away and left
-  one leaf's registers 0.65 to 0.67 ns late (1.123 ns at ss; 0.386 ns at
-  ff passes), because the placement estimate misses the long wire's
-  detour round the SRAM; pass 11b (a gate sized up, no hanging on a far
-  branch) reached 1.106 ns but failed setup by 0.077 ns on the
-  `scan_in[0]` path and was taken out again. Sign-off's own clock checks
-  pass;
+  registers spread 1.330 ns at ss and 0.468 ns at ff in release 1.3
+  against the plan's 1.0 and 0.4 ns, and 1.123 ns at best (pass 11).
+  Bank 3's read gate clocked registers on both sides of its SRAM and was
+  fed from the top of the tree, and bank 1's write gate reached its SRAM
+  address registers across the bank's SRAM. Head's clock stage clones
+  both gates per side and feeds them from the nearest tree buffer; on the
+  reduced outline it gives 0.918 ns at global route and 1.274 ns on the
+  extracted detailed route (6.526 ns with the release's flow), but its
+  repair passes and final layout have not been run;
+- check_floorplan.py on the full outline at head (signoff/pending): the
+  final layout of pass 12 fills 42.73% of the core (3.1429 mm2) against
+  the 42.7% ceiling, with 0.5049 mm2 of standard cells against 0.4939 mm2
+  in release 1.3, most of the rise from the first repair pass; not yet
+  traced;
+- no clean-checkout `make signoff` has been run at head, and release 1.4
+  has not been made;
+- the repair passes route incrementally now, but the first pass of each
+  outline, which repairs a fresh detailed route and runs up to five
+  antenna rounds, each a whole detailed route, still takes 45 to 90
+  minutes;
 - the four-state simulation runs on netlists only, because Icarus 13
   cannot elaborate rtl/mpc_fit_engine.sv (an unpacked array assigned by
   generate index and read in another generate block);
-- no chip-level timing has been run with the hand-off views;
-- no clean-checkout `make signoff` has been run at head (commit 58f9c7c's
-  far-branch rule is not in the release);
-- every repair pass of the reduced outline stops on DRT-1231 and is routed
-  again in full (45 to 50 minutes a pass at 6 threads), so a clean-checkout
-  `make signoff` takes about six hours, against three for the full
-  outline alone; the reduced outline's setup margin on the `scan_in[0]`
-  path to the fit engine (+0.048 ns in the release, +0.027 ns in pass 11)
-  moves with each full reroute.
-
-The repair passes judge each change on the wires of the pass before. When
-an incremental route stops with DRT-1231 (a pin without an access point),
-flow/eco_pass.sh runs the pass again with every net routed afresh, which
-moves every net; the margins of the last pass (0.1 ns of hold, 0.25 ns of
-setup) cover that step. In pass 10 the reduced outline's fifth and last
-passes both took that way.
+- no chip-level timing has been run with the hand-off views.
 
 The block is flat, so there is no hierarchy to time flat. The SDCs set no
 slew limit on clock paths, so no clock-slew script is needed; sign-off's
@@ -132,8 +144,11 @@ Layout figures are sign-off's on the routed databases of pass 10 in
 runs/pass-10-clock-spread.rst (RTL of commit 0e76e58), which the
 clean-checkout `make signoff` of commit 36dad0e rebuilt byte for byte
 (runs/signoff-01-clean-checkout.rst); they are the databases of release
-1.3. Paths and power that
-touch the SRAMs rest on their typical-only Liberty and are estimates.
+1.3. Pass 12's figures for the full outline at head (commit e034c3b)
+are in the Status section above and in
+[runs/pass-12-clock-sides.rst](runs/pass-12-clock-sides.rst). Paths and
+power that touch the SRAMs rest on their typical-only Liberty and are
+estimates.
 
 | Target (statement of work) | Full outline | Reduced outline |
 |---|---|---|
@@ -181,10 +196,10 @@ class open.
 | `make OUTLINE=narrow floorplan` (or any later stage) | the same stages for the reduced outline under `build/mpc_narrow/`, laid out from the full outline's netlist (`build/mpc/synth.v`) |
 | `make bench` | sign-off's bench check alone |
 | `make early` | sign-off's early check of the constraints and taps on the placed database |
-| `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS |
+| `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS; the clock and global-route stages also run check_clocks.py on their estimated wires, which only reports there |
 | `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
-| `make eco` | repair on the routed database in six passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the fourth puts repeaters on signal nets whose extracted slew is over the target; the fifth moves the clock branches of port registers and of any register group far from its clock's mean, a branch with no early enough buffer within 300 um hanging on one up to 600 um away through a clkbuf_16 beside it; the last reads the port budgets again on the extracted wires and repairs once more, with delay cells at the hold endpoints that the repair leaves; a pass whose incremental route stops on DRT-1231 runs again with every net routed from its guides (flow/eco_pass.sh); `make final` builds from it |
-| `make signoff` | both outlines side by side (a make of two jobs: the full outline at `THREADS`=8, the reduced one at `NARROW_THREADS`=6), each from synthesis to GDS, the whole `signoff run --record` (`SIGNOFF_CORES`=8) and `make own-checks`, then compare_pins.py on the two final DEFs; each outline's exit status is kept in build/signoff/status and the make fails where one fails; about three hours for the full outline and six for the reduced one on this machine |
+| `make eco` | repair on the routed database in six passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the fourth puts repeaters on signal nets whose extracted slew is over the target; the fifth moves the clock branches of port registers and of any register group far from its clock's mean, a branch with no early enough buffer within 300 um hanging on one up to 600 um away through a clkbuf_16 beside it; the last reads the port budgets again on the extracted wires and repairs once more, with delay cells at the hold endpoints that the repair leaves; before each route a pass unroutes the nets whose wire the router cut on a gcell line inside one of their own pins, which stopped the incremental route with DRT-1231, and a pass that still stops so runs again with every net routed from its guides (flow/eco_pass.sh); each pass prints how it was routed; `make final` builds from it |
+| `make signoff` | both outlines side by side (a make of two jobs: the full outline at `THREADS`=8, the reduced one at `NARROW_THREADS`=6), each from synthesis to GDS, the whole `signoff run --record` (`SIGNOFF_CORES`=8) and `make own-checks`, then compare_pins.py on the two final DEFs; each outline's exit status is kept in build/signoff/status and the make fails where one fails; about three hours for the full outline and six for the reduced one on this machine in release 1.3, when the repair passes were routed again in full; not yet timed at head |
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
 | `make model` | the two Murphi models, outside CI (needs the Debian package rumur) |
