@@ -482,7 +482,11 @@ eight chains from ``scan_in[k]`` to ``scan_out[k]``, each holding one
 clock domain. In test mode the reset synchronizers are bypassed and the
 SRAM macros are deselected, so scan does not reach the macro contents.
 ``scan_en`` drives the SCE input of every clock gate, which opens the gates
-during shift.
+during shift. A clock gate whose registers lie on two sides of an SRAM is
+cloned at the clock stage, one gate per side on the same enable, test
+enable and clock, so the layout holds a few more gate cells than the RTL
+(223 for 217 in the full outline of pass 12). A clone is named after its
+gate and side, for example ``u_bank[3].u_pipe.u_read_gate.u_cell_south``.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``aresetn`` high, run both clocks at 25 MHz in phase, and shift all eight
