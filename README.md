@@ -33,8 +33,9 @@ on its `clk` register spread (1.330 ns at ss against the plan's 1.0 ns,
 [runs/release-1.3.rst](runs/release-1.3.rst)). The block is not signed
 off.
 
-Head's flow differs from the release in three ways, each rebuilt from the
-scan stage in pass 12
+Besides the fifth repair pass's far-branch rule of commit 58f9c7c
+(pass 11), head's flow differs from the release in three ways, each
+rebuilt from the scan stage in pass 12
 ([runs/pass-12-clock-sides.rst](runs/pass-12-clock-sides.rst)):
 
 - the clock stage clones a clock gate for each side of a macro that its
