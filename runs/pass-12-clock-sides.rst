@@ -1,10 +1,11 @@
 Pass 12: clock gates per side of a macro, nearest tree points, chain ends at the pins
 ======================================================================================
 
-Both outlines were rebuilt from the scan stage of commit 8ced1fe (the
-floorplan and placement of the frozen netlist are unchanged), in build
-folders of their own stage by stage: the full outline at 8 threads, the
-reduced outline at 6. Timing and power that touch the SRAMs rest on their
+Both outlines were built from synthesis, since the build cache was
+empty, stage by stage: synthesis to placement with the unchanged scripts
+of commit 8fcbe04, the scan, clock, global-route and detailed-route stages
+at commit 8ced1fe, the full outline at 8 threads and the reduced outline
+at 6. Timing and power that touch the SRAMs rest on their
 typical-only Liberty and are estimates.
 
 Cause
