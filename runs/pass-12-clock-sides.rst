@@ -197,7 +197,13 @@ with the change of the next section, before its comments were reworded,
 so make now takes the full outline's repair passes as out of date. A
 ``make own-checks`` started after that commit began to run them again and
 was stopped, which overwrote the first pass's logs; its figures above
-were read before.
+were read before. The first pass was then run again with the committed
+flow (commit e034c3b) from the same detailed route: the same repair
+(1,359 cells added, 6,383 nets changed), no net with a cut end inside a
+pin, routed incrementally to 0 violations in 2,053 s on a lighter load.
+The later passes were not run again. The reduced outline's first pass was
+started the same way and stopped in its first route when the session
+ended its runs.
 
 DRT-1231
 --------
