@@ -404,3 +404,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.4778 at detailed route
+   * - :doc:`trial-10-inner-clock-nets`, full outline
+     - e034c3b (pass 12's detailed route), change in c428e51
+     - first repair pass's clock edits, stopped before its repair
+     -
+     -
+     - -0.639 with the inner nets mended, -0.121 without (flow extraction, all corners)
+     -
+     -
+     - 0.4721 at detailed route

@@ -1,0 +1,108 @@
+Trial 10: hold endpoints made by the first repair pass's clock edits
+===================================================================
+
+Pass 12's full outline ended 0.0029 mm2 over the utilization ceiling of
+scripts/check_floorplan.py (42.73% against 42.7%), and its first repair
+pass had taken the standard cells from 0.4721 to 0.4970 mm2. Its log
+gives the hold repair's share::
+
+  [INFO RSZ-0046] Found 927 endpoints with hold violations.
+  ...
+  [INFO RSZ-0032] Inserted 883 hold buffers.
+
+while the stage summary that the same pass wrote on reading the detailed
+route gave a worst hold of -0.087 ns. This trial finds which step of the
+pass made the other endpoints.
+
+Method
+------
+
+A copy of flow/eco.tcl, run on the full outline's detailed-route database
+and SPEFs of pass 12 (commit e034c3b) with the first pass's settings,
+counts the hold endpoints under the 0.1 ns hold margin (all corners, both
+edges, one path an endpoint) after each of the pass's clock edits and
+stops before the repair. Each count is one ``find_timing_paths -path_delay
+min -slack_max 0.1``; the endpoint's pin name tells the scan input (SCD)
+from the data input (D). The copy was run four times, 4 or 8 threads, with
+the clock-net step as committed, with its far-group buffers alone, with
+its driver sizing alone, and with the change below.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Endpoints under 0.1 ns
+     - Worst
+   * - reading the detailed route
+     - 282 (188 SCD, 94 D)
+     - -0.087 ns, u_bank[7] read_select[3] SCD
+   * - late leaf hung higher, leaves gathered
+     - 282
+     - -0.087 ns
+   * - SRAM clock pins delayed (13 delay cells)
+     - 285
+     - -0.087 ns
+   * - clock nets over 0.2 ns of slew mended as committed (28 far-group
+       buffers, 40 drivers sized up)
+     - 900 (645 SCD, 254 D)
+     - -0.639 ns, u_bank[7] transport_select[4] SCD
+   * - far-group buffers alone
+     - 895
+     - -0.530 ns
+   * - driver sizing alone
+     - 366
+     - -0.087 ns
+   * - nets that drive clock pins only (8 buffers, 17 drivers sized up)
+     - 442 (382 SCD, 60 D)
+     - -0.121 ns
+   * - the committed step, then slew repair (1,591 resized, 434 buffers)
+     - 927
+     - -0.639 ns
+
+The step's own line, with the change::
+
+  eco: 184 clock nets over 0.20 ns of slew, 155 of them inside the tree, 8 buffers added at far groups of clock pins, 17 drivers sized up
+
+Diagnosis
+---------
+
+The clock-net step mends every clock net whose loads see more than 0.2 ns
+of slew at ss. Of the 184 such nets, 155 drive only buffers of the tree,
+mostly tree nets that the clock stage's branches were hung on (up to 16
+loads) and clock gates' outputs into their subtree roots. A clkbuf_8 on a
+far group of such a net puts one stage more above every register below
+the group. The worst path shows it: bank 7's transport gate sits under two
+of them (eco_clock_split_1012760 and eco_clock_split_2712777), and its registers
+arrive at 5.958 ns at ss against 4.385 ns for the sum registers that feed
+their scan inputs::
+
+  u_bank[7].u_pipe.sum_address[3]$_DFF_P_/CLK   4.385 (ss)
+  eco_clock_split_1012760/X                      4.152
+  eco_clock_split_2712777/X                      4.768
+  u_bank[7].u_pipe.transport_select[4]$_SDFF_PN0_/CLK   5.958
+  slack (VIOLATED)                              -0.639
+
+Sign-off holds the slew of clock pins (150 ps at tt), not that of the
+tree's inner nets, so those edits bought nothing that sign-off judges and
+cost about 600 hold endpoints, each of which the pass's hold repair pads
+with a delay cell. The fit engine's scan hops (u_fit.bin_word) are most
+of them: they already sat between 0.05 and 0.1 ns at the detailed route,
+and any skew between two leaves pushes them under the margin.
+
+Fix
+---
+
+Commit c428e51: the step leaves a clock net that drives no clock pin of a
+register, clock gate or macro as it is, and mends only the nets that
+drive clock pins. On the same database it leaves 442 endpoints under the
+margin instead of 900, the worst -0.121 ns. The figures of the whole flow
+with the change are those of the clean-checkout run that followed
+(runs/signoff-02-clean-checkout.rst).
+
+Not done: the slew repair's sizing (1,591 instances at a 40% slew margin)
+also moves hold a little (900 to 927 endpoints) and was left as it is, as
+were the fit engine's scan hops, which a chain order by clock leaf would
+shorten.
