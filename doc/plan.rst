@@ -521,20 +521,10 @@ is moved to their centre, so that the long wire feeds one buffer pin
 instead of the register pins. An SRAM clock pin that arrives before the
 earliest register of its bank, at ss or at ff (scaled by the corner
 ratio), gets the shortest delay cell that covers the lead. A clock net
-that drives clock pins of registers, clock gates or macros and whose loads
-see more than 0.2 ns of slew at ss, which is 0.12 ns at tt against the
-150 ps limit, gets a clkbuf_8 beside each group of three or more loads
-beyond 120 um of its driver, and a plain buffer driver is sized up to
-clkbuf_16. A net inside the tree, which drives only buffers of the tree,
-is left as it is, whatever its slew: the limit holds the clock pins, and
-a buffer on a far group of tree buffers delays, a driver sized up
-hastens, every register below it. On the full outline's detailed route of
-pass 12, 155 of the 184 clock nets over 0.2 ns lay inside the tree, and
-mending them too (20 buffers, 23 drivers sized up) took one bank's
-transport registers 0.6 ns later at ss and the hold endpoints under the
-0.1 ns margin from 285 to 900 (442 with the inner nets left alone); the first
-pass's hold repair then put 883 delay cells on them, and the full outline
-passed its utilization ceiling.
+whose loads see more than 0.2 ns of slew at ss, which is 0.12 ns at tt
+against the 150 ps limit, gets a clkbuf_8 beside each group of three or
+more loads beyond 120 um of its driver, and a plain buffer driver is sized
+up to clkbuf_16.
 
 The repair runs six times, each time on the wires that the pass before
 it extracted. The first two passes mend the trees as above and then

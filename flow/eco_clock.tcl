@@ -255,36 +255,15 @@ proc far_load_groups {net driver_x driver_y reach group_size} {
 # Buffer the far groups of loads on clock nets over the slew target
 # Leaves hung higher, read clocks that serve the fit engine's load registers
 # and reset synchronizers far from their leaf left clock pins up to 0.52 ns
-# at tt against 0.15. Each net over eco_clock_slew at the slow corner that
-# drives clock pins of registers, clock gates or macros gets a buffer beside
-# each group of at least eco_clock_group_loads loads that lie beyond
-# eco_clock_reach, so that the group's own wires leave the driver, and a
-# plain buffer driving it is sized up. A net inside the tree, whose loads
-# are all buffers of the tree, is left as it is: sign-off holds
-# the clock pins' slew, not the tree's own, and a buffer on a far group of
-# tree buffers delays, a driver sized up hastens, every register below. On
-# the full outline's detailed route of pass 12, 155 of the 184 nets over
-# the target lay inside the tree; mending them too (20 buffers, 23 drivers
-# sized up) took one bank's transport registers 0.6 ns later at ss and the
-# hold endpoints under the hold margin from 285 to 900, and the first pass's
-# hold repair put 883 delay cells on them. A changed net keeps its extracted
-# wires until the next pass, so each pass mends a net once.
-proc drives_clock_pins {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match $::clock_gate_pattern [$master getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# at tt against 0.15. Each net over eco_clock_slew at the slow corner gets a
+# buffer beside each group of at least eco_clock_group_loads loads that lie
+# beyond eco_clock_reach, so that the group's own wires leave the driver,
+# and a plain buffer driving it is sized up. A changed net keeps its
+# extracted wires until the next pass, so each pass mends a net once.
 proc split_clock_nets {} {
   set reach [ord::microns_to_dbu $::eco_clock_reach]
   set group_size [ord::microns_to_dbu $::eco_clock_group]
   set count 0
-  set tree_nets 0
-  set sized 0
   set nets {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -302,12 +281,6 @@ proc split_clock_nets {} {
     set master [[$driver getMaster] getName]
     set is_gate [string match $::clock_gate_pattern $master]
 
-    # Leave a net inside the tree as it is
-    if {![drives_clock_pins $net]} {
-      incr tree_nets
-      continue
-    }
-
     # Buffer each group of far loads
     lassign [[$driver findITerm [expr {$is_gate ? "GCLK" : "X"}]] getAvgXY] found driver_x driver_y
     foreach group [far_load_groups $net $driver_x $driver_y $reach $group_size] {
@@ -321,10 +294,9 @@ proc split_clock_nets {} {
     # Size up a plain buffer driver
     if {!$is_gate && [lsearch $::cts_buffers $master] >= 0 && $master ne $::eco_clock_driver} {
       replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::eco_clock_driver] 0]
-      incr sized
     }
   }
-  puts "eco: [llength $nets] clock nets over [format %.2f $::eco_clock_slew] ns of slew, $tree_nets of them inside the tree, $count buffers added at far groups of clock pins, $sized drivers sized up"
+  puts "eco: [llength $nets] clock nets over [format %.2f $::eco_clock_slew] ns of slew, $count buffers added at far groups"
 }
 
 # Registers that a data port reaches, or that reach an output port
