@@ -405,7 +405,7 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0.4778 at detailed route
    * - :doc:`trial-10-inner-clock-nets`, full outline
-     - e034c3b (pass 12's detailed route), change in c428e51
+     - e034c3b (pass 12's detailed route), change in c428e51, taken back in 45fe3fa
      - first repair pass's clock edits, stopped before its repair
      -
      -
@@ -413,3 +413,12 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      -
      -
      - 0.4721 at detailed route
+   * - :doc:`signoff-02-clean-checkout`, full outline
+     - c428e51 (fresh clone, taken back in 45fe3fa)
+     - GDS and whole sign-off run (SIGNOFF FAIL on slack, clocks, electrical); check_floorplan.py and check_clocks.py fail
+     - +0.605 (sign-off)
+     - 0
+     - -0.351 ss, -0.088 ff (sign-off)
+     - 0
+     - 0
+     - 0.5029

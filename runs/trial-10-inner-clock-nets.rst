@@ -92,15 +92,39 @@ with a delay cell. The fit engine's scan hops (u_fit.bin_word) are most
 of them: they already sat between 0.05 and 0.1 ns at the detailed route,
 and any skew between two leaves pushes them under the margin.
 
-Fix
----
+Fix, and why it was taken back
+------------------------------
 
-Commit c428e51: the step leaves a clock net that drives no clock pin of a
-register, clock gate or macro as it is, and mends only the nets that
-drive clock pins. On the same database it leaves 442 endpoints under the
-margin instead of 900, the worst -0.121 ns. The figures of the whole flow
-with the change are those of the clean-checkout run that followed
-(runs/signoff-02-clean-checkout.rst).
+Commit c428e51 made the step leave a clock net that drives no clock pin
+of a register, clock gate or macro as it is (no far-group buffer, no
+driver sized up), and mend only the nets that drive clock pins. On the same
+database it leaves 442 endpoints under the margin instead of 900, the worst
+-0.121 ns. The clean-checkout run of that commit
+(runs/signoff-02-clean-checkout.rst) confirmed it on the first pass (459
+endpoints, 449 hold cells against 883, 0.4921 mm2 of standard cells
+against 0.4970), but the fifth pass then met a tree whose inner nets had
+not been sized up, with bank 3's gates 0.5 to 0.7 ns late at ss, and mended
+it badly; the final layout failed hold, clock spread, port skew and
+electrical, and was still 0.0009 mm2 over the utilization ceiling. Commit
+45fe3fa took the change back, so head's repair passes are pass 12's.
+
+What the two runs suggest, and what was tried next:
+
+- the far-group buffers on inner nets make most of the hold endpoints
+  (895 of 900 alone), the driver sizing few (366 alone); pass 12, which
+  also sized the inner nets' drivers, did not leave bank 3 late, though
+  whether the sizing is the reason was not tested;
+- the fifth pass times a pin hung on a net by that net's extracted wires
+  of the pass before, which hold no wire to the new pin, so it hung up to
+  four branches on one clock gate (sdlclkp_1) and eight on one buffer
+  without seeing their cost.
+
+A run from the same detailed route with inner nets sized up but given no
+far-group buffer, and with the fifth pass hanging at most one new branch
+on a buffer and none on a clock gate, was started at 05:01 in a folder of
+its own (six passes at 8 threads, with the reduced outline's part of the
+clean-checkout make beside it). It had not finished when this record was
+written, and none of its figures are used here.
 
 Not done: the slew repair's sizing (1,591 instances at a 40% slew margin)
 also moves hold a little (900 to 927 endpoints) and was left as it is, as
