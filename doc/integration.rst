@@ -714,7 +714,10 @@ and its release bars (SIGNOFF PASS), and compare_pins.py passes. Every
 own check passes on the full outline. On the reduced outline every own
 check passes but the ``clk`` register spread, so the block as a whole is
 not signed off. The table gives the main figures of these databases, the
-ones of the hand-off views.
+ones of the hand-off views. No later release has been made: the
+clean-checkout run meant for release 1.4 (run record "Clean-checkout
+sign-off 2") failed sign-off on the full outline, and its flow change was
+taken back, so these views stay the ones to use.
 
 .. list-table::
    :header-rows: 1

@@ -64,6 +64,22 @@ release 1.3 recorded, and check_floorplan.py fails on utilization
 and through its first two repair passes; its final layout has not been
 run, so its clock spread on the final layout is still open.
 
+The utilization miss is traced to the first repair pass
+([runs/trial-10-inner-clock-nets.rst](runs/trial-10-inner-clock-nets.rst)):
+its clock-net step puts far-group buffers on clock nets inside the tree,
+which drive no clock pin, and they alone take the hold endpoints under the
+0.1 ns margin from 285 to 895, each of which the hold repair pads with a
+delay cell. Commit c428e51 left those nets alone, and a clean-checkout
+`make signoff` of it, meant as release 1.4, was started
+([runs/signoff-02-clean-checkout.rst](runs/signoff-02-clean-checkout.rst)).
+Its first pass put 449 hold cells where pass 12 put 883, but the fifth
+pass then hung several branches on one clock gate or buffer of a tree that
+the first passes had not sized up, and the full outline's final layout
+failed sign-off on hold (-0.351 ns at ss), port skew and electrical,
+check_clocks.py (2.401 ns) and still the utilization ceiling (3.1409
+mm2). Commit 45fe3fa took the change back, so head's flow is pass 12's,
+and release 1.4 has not been made.
+
 Closed:
 
 - specification, reference model (33 tests), case files and two Murphi
@@ -121,10 +137,11 @@ Open:
 - check_floorplan.py on the full outline at head (signoff/pending): the
   final layout of pass 12 fills 42.73% of the core (3.1429 mm2) against
   the 42.7% ceiling, with 0.5049 mm2 of standard cells against 0.4939 mm2
-  in release 1.3, most of the rise from the first repair pass; not yet
-  traced;
-- no clean-checkout `make signoff` has been run at head, and release 1.4
-  has not been made;
+  in release 1.3, most of the rise from the first repair pass's hold cells
+  (trial 10); the one fix tried, c428e51, made the final layout worse and
+  was taken back;
+- no clean-checkout `make signoff` has passed at head, and release 1.4
+  has not been made; the run of c428e51 failed on the full outline;
 - the repair passes route incrementally now, but the first pass of each
   outline, which repairs a fresh detailed route and runs up to five
   antenna rounds, each a whole detailed route, still takes 45 to 90
@@ -200,7 +217,7 @@ class open.
 | `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS; the clock and global-route stages also run check_clocks.py on their estimated wires, which only reports there |
 | `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
 | `make eco` | repair on the routed database in six passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the fourth puts repeaters on signal nets whose extracted slew is over the target; the fifth moves the clock branches of port registers and of any register group far from its clock's mean, a branch with no early enough buffer within 300 um hanging on one up to 600 um away through a clkbuf_16 beside it; the last reads the port budgets again on the extracted wires and repairs once more, with delay cells at the hold endpoints that the repair leaves; before each route a pass unroutes the nets whose wire the router cut on a gcell line inside one of their own pins, which stopped the incremental route with DRT-1231, and a pass that still stops so runs again with every net routed from its guides (flow/eco_pass.sh); each pass prints how it was routed; `make final` builds from it |
-| `make signoff` | both outlines side by side (a make of two jobs: the full outline at `THREADS`=8, the reduced one at `NARROW_THREADS`=6), each from synthesis to GDS, the whole `signoff run --record` (`SIGNOFF_CORES`=8) and `make own-checks`, then compare_pins.py on the two final DEFs; each outline's exit status is kept in build/signoff/status and the make fails where one fails; about three hours for the full outline and six for the reduced one on this machine in release 1.3, when the repair passes were routed again in full; not yet timed at head |
+| `make signoff` | both outlines side by side (a make of two jobs: the full outline at `THREADS`=8, the reduced one at `NARROW_THREADS`=6), each from synthesis to GDS, the whole `signoff run --record` (`SIGNOFF_CORES`=8) and `make own-checks`, then compare_pins.py on the two final DEFs; each outline's exit status is kept in build/signoff/status and the make fails where one fails; about three hours for the full outline and six for the reduced one on this machine in release 1.3, when the repair passes were routed again in full; at c428e51, with every pass routed incrementally, the full outline reached GDS in 2 h 49 min and its sign-off and own checks in 3 h 24 min |
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
 | `make model` | the two Murphi models, outside CI (needs the Debian package rumur) |
