@@ -86,6 +86,11 @@ brought back. ``make own-checks``::
   check_clocks: FAIL clk skew at ss_100C_1v60: registers 5.219 to 7.620 ns, skew 2.401, limit 1.000
   check_clocks: FAIL clk skew at ff_n40C_1v95: registers 1.934 to 2.710 ns, skew 0.776, limit 0.400
   scan_shift: PASS (all eight chains)
+  xcheck: at edge R+752: 1571 samples, 0 unknown, 0 not 0 in reset, 0 AXI errors
+  own-checks: 2 failed
+
+The full outline's part of the make ended at 04:55:58, 3 h 24 min after
+the start, with exit status 1 in build/signoff/status/full.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +122,30 @@ final layout, since the last pass spent the rest on the skew that the
 fifth pass made, and it left the fifth pass a tree it mended badly. The
 full outline is worse than in pass 12 on hold, clock spread, port skew
 and electrical, and still over the utilization ceiling.
+
+Reduced outline (partial)
+-------------------------
+
+Stage times: floorplan 10 s, global placement 302 s, placement 29 s, scan
+129 s, clock trees 593 s, global route 442 s, detailed route 1,108 s,
+repair passes 5,381 s, 4,127 s, 1,835 s and 667 s, each routed
+incrementally (the first and second unrouted one net with a cut end inside
+a pin each, net7049 and net6746), extractions of 46 to 76 s. The first
+pass put 566 hold cells (760 endpoints). Its fifth pass, from 05:55, found
+the ``clk`` registers -0.512 to +0.969 ns from the mean at ss and the
+``aclk`` reset synchronizers 1.320 ns late on the fourth pass's extracted
+wires, and made 68 hangs: 15 clock gates of the fit engine on one
+far-group buffer (eco_clock_split_113033), 8 on one tree buffer
+(clkbuf_3_4_0_clk), and four leaves each on the gates of
+``g_bin_word[9]``, ``[23]`` and ``[28]``::
+
+  eco: u_fit.g_bin_word\[18\].u_gate.u_cell/CLK 0.839 ns late, hung on eco_clock_split_113033 185 um away with 0 delay cells
+  eco: eco5 estimated, clk registers -0.395 to 0.757 ns from the mean at ss
+  eco: eco5 port registers, 45 cells added, 0 moved, 0 resized, 104 nets changed
+
+This is the same blind hanging as on the full outline, on a larger scale.
+The reduced outline's fifth pass was still routing, and its last pass,
+GDS, sign-off run and own checks had not run, when this record was written
+at 06:30; the make was left to end on its own, and its later figures are
+not recorded here. Since the change was taken back, none of this run's
+databases is a release candidate.

@@ -123,8 +123,18 @@ A run from the same detailed route with inner nets sized up but given no
 far-group buffer, and with the fifth pass hanging at most one new branch
 on a buffer and none on a clock gate, was started at 05:01 in a folder of
 its own (six passes at 8 threads, with the reduced outline's part of the
-clean-checkout make beside it). It had not finished when this record was
-written, and none of its figures are used here.
+clean-checkout make beside it). Its first two passes::
+
+  eco: 184 clock nets over 0.20 ns of slew, 155 of them inside the tree, 8 buffers added at far groups of clock pins, 40 drivers sized up
+  [INFO RSZ-0032] Inserted 504 hold buffers.
+  eco: eco1 repair, 960 cells added, 708 moved, 927 resized, 5631 nets changed
+  eco: eco1 routed incrementally
+  eco: 159 clock nets over 0.20 ns of slew, 143 of them inside the tree, 0 buffers added at far groups of clock pins, 5 drivers sized up
+  [INFO RSZ-0032] Inserted 143 hold buffers.
+
+(2,586 s and 1,256 s). It was in its third pass when this record was
+written, so whether its fifth pass keeps the tree within the plan's spread
+and its final layout under the ceiling is not known.
 
 Not done: the slew repair's sizing (1,591 instances at a 40% slew margin)
 also moves hold a little (900 to 927 endpoints) and was left as it is, as
