@@ -146,6 +146,6 @@ far-group buffer (eco_clock_split_113033), 8 on one tree buffer
 This is the same blind hanging as on the full outline, on a larger scale.
 The reduced outline's fifth pass was still routing, and its last pass,
 GDS, sign-off run and own checks had not run, when this record was written
-at 06:30; the make was left to end on its own, and its later figures are
+at 06:25; the make was left to end on its own, and its later figures are
 not recorded here. Since the change was taken back, none of this run's
 databases is a release candidate.

@@ -142,6 +142,13 @@ Open:
   was taken back;
 - no clean-checkout `make signoff` has passed at head, and release 1.4
   has not been made; the run of c428e51 failed on the full outline;
+- the fifth repair pass times a branch that it hangs by the old extracted
+  wires of the net it joins, which hold no wire to the new pin, so it does
+  not see what each hang costs the driver's other loads: in the c428e51
+  run it hung up to four leaves on one clock gate and eight gates on one
+  buffer of the full outline, and fifteen gates on one buffer of the
+  reduced outline (runs/signoff-02-clean-checkout.rst). Pass 12's full
+  outline hung at most two branches on a buffer; head's flow has no limit;
 - the repair passes route incrementally now, but the first pass of each
   outline, which repairs a fresh detailed route and runs up to five
   antenna rounds, each a whole detailed route, still takes 45 to 90
