@@ -524,7 +524,13 @@ ratio), gets the shortest delay cell that covers the lead. A clock net
 whose loads see more than 0.2 ns of slew at ss, which is 0.12 ns at tt
 against the 150 ps limit, gets a clkbuf_8 beside each group of three or
 more loads beyond 120 um of its driver, and a plain buffer driver is sized
-up to clkbuf_16.
+up to clkbuf_16. A net inside the tree, whose loads are all tree buffers,
+is only sized up: sign-off holds the slew at the clock pins, and a buffer
+on a far group of tree buffers delays every register below it. On the
+full outline's detailed route of pass 12, 155 of the 184 nets over the
+target lay inside the tree, and their far-group buffers alone took the
+hold endpoints under the 0.1 ns margin from 285 to 895, each padded by
+the first pass's hold repair (runs/trial-10-inner-clock-nets.rst).
 
 The repair runs six times, each time on the wires that the pass before
 it extracted. The first two passes mend the trees as above and then
@@ -573,7 +579,13 @@ search, and moves the branch above every group of them that strays more
 than 0.4 ns from the mean, first at the clock gates and then at the leaf
 buffers. A late branch loses the delay cells above it first. What is left
 hangs it on the nearest buffer of its own tree, within 300 um, that is
-early enough, with delay cells to make up the rest. This is what brings
+early enough, with delay cells to make up the rest. A buffer takes one new
+branch a pass and a clock gate none: a pin hung on a net keeps the net's
+extracted wires of the pass before, which hold no wire to the new pin, so
+the pass cannot see what a second branch costs the driver's other loads.
+Without the rule, the clean-checkout run of c428e51 hung four leaves on
+one sdlclkp_1 gate and eight gates on one buffer of the full outline
+(runs/signoff-02-clean-checkout.rst). This is what brings
 the reset synchronizers' ``aclk`` leaf back: the tree builder fed them from
 the top of the ``aclk`` tree, 1.7 mm away, although its trunk passes 84 um
 from them. The same moves then bring every other branch whose registers

@@ -255,15 +255,36 @@ proc far_load_groups {net driver_x driver_y reach group_size} {
 # Buffer the far groups of loads on clock nets over the slew target
 # Leaves hung higher, read clocks that serve the fit engine's load registers
 # and reset synchronizers far from their leaf left clock pins up to 0.52 ns
-# at tt against 0.15. Each net over eco_clock_slew at the slow corner gets a
-# buffer beside each group of at least eco_clock_group_loads loads that lie
-# beyond eco_clock_reach, so that the group's own wires leave the driver,
-# and a plain buffer driving it is sized up. A changed net keeps its
-# extracted wires until the next pass, so each pass mends a net once.
+# at tt against 0.15. Each net over eco_clock_slew at the slow corner that
+# drives clock pins of registers, clock gates or macros gets a buffer beside
+# each group of at least eco_clock_group_loads loads that lie beyond
+# eco_clock_reach, so that the group's own wires leave the driver, and a
+# plain buffer driving it is sized up. A net inside the tree, whose loads
+# are all buffers of the tree, is left as it is: sign-off holds
+# the clock pins' slew, not the tree's own, and a buffer on a far group of
+# tree buffers delays, a driver sized up hastens, every register below. On
+# the full outline's detailed route of pass 12, 155 of the 184 nets over
+# the target lay inside the tree; mending them too (20 buffers, 23 drivers
+# sized up) took one bank's transport registers 0.6 ns later at ss and the
+# hold endpoints under the hold margin from 285 to 900, and the first pass's
+# hold repair put 883 delay cells on them. A changed net keeps its extracted
+# wires until the next pass, so each pass mends a net once.
+proc drives_clock_pins {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match $::clock_gate_pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc split_clock_nets {} {
   set reach [ord::microns_to_dbu $::eco_clock_reach]
   set group_size [ord::microns_to_dbu $::eco_clock_group]
   set count 0
+  set tree_nets 0
+  set sized 0
   set nets {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -281,9 +302,15 @@ proc split_clock_nets {} {
     set master [[$driver getMaster] getName]
     set is_gate [string match $::clock_gate_pattern $master]
 
-    # Buffer each group of far loads
-    lassign [[$driver findITerm [expr {$is_gate ? "GCLK" : "X"}]] getAvgXY] found driver_x driver_y
-    foreach group [far_load_groups $net $driver_x $driver_y $reach $group_size] {
+    # Buffer each group of far loads on a net that drives clock pins
+    set groups {}
+    if {[drives_clock_pins $net]} {
+      lassign [[$driver findITerm [expr {$is_gate ? "GCLK" : "X"}]] getAvgXY] found driver_x driver_y
+      set groups [far_load_groups $net $driver_x $driver_y $reach $group_size]
+    } else {
+      incr tree_nets
+    }
+    foreach group $groups {
       if {[llength $group] < $::eco_clock_group_loads} continue
       set pins [lmap load $group {get_pins [[lindex $load 1] getName /]}]
       insert_buffer -buffer_cell $::eco_clock_buffer -load_pins $pins -location [group_location $group] \
@@ -294,9 +321,10 @@ proc split_clock_nets {} {
     # Size up a plain buffer driver
     if {!$is_gate && [lsearch $::cts_buffers $master] >= 0 && $master ne $::eco_clock_driver} {
       replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::eco_clock_driver] 0]
+      incr sized
     }
   }
-  puts "eco: [llength $nets] clock nets over [format %.2f $::eco_clock_slew] ns of slew, $count buffers added at far groups"
+  puts "eco: [llength $nets] clock nets over [format %.2f $::eco_clock_slew] ns of slew, $tree_nets of them inside the tree, $count buffers added at far groups of clock pins, $sized drivers sized up"
 }
 
 # Registers that a data port reaches, or that reach an output port
@@ -381,6 +409,23 @@ proc chain_delays {input need} {
 # difference. The reset
 # synchronizers' aclk leaf ran 1.7 mm back south from the tree's top to
 # reach them, 1.2 ns after the mean, beside the tree's own trunk.
+#
+# A buffer takes one new branch a pass, and a clock gate none. A pin hung
+# on a net keeps that net's extracted wires of the pass before, which have
+# no wire to the pin, so the pass does not see what a new branch costs the
+# driver's other loads. In the full outline of the clean-checkout run of
+# commit c428e51 the fifth pass hung four leaves of the fit engine's gate
+# g_bin_word[21] on the gate itself, a sdlclkp_1, whose output then rose
+# with 1.6 ns of slew at ss, and every register below it came 1.7 ns after
+# the mean; four far branches hung on one repeater of the trunk as well.
+set eco_hangs {}
+proc hang_candidates {buffers} {
+  return [lmap buffer $buffers {
+    if {[string match $::clock_gate_pattern [[$buffer getMaster] getName]]
+        || [lsearch -exact $::eco_hangs [$buffer getName]] >= 0} continue
+    set buffer
+  }]
+}
 proc advance_branch {input late buffers} {
   set name [$input getName /]
   set wanted [expr {[arrival $name] - $late}]
@@ -402,12 +447,14 @@ proc advance_branch {input late buffers} {
   if {$left <= $::clock_balance_tolerance} return
 
   set below [buffers_below $input]
+  set buffers [hang_candidates $buffers]
   lassign [nearest_early_buffer $input $buffers $below $::eco_port_reach \
              [expr {$wanted + $::clock_balance_tolerance}]] best best_distance
   if {$best eq ""} {
     advance_branch_far $input $wanted $left $buffers $below
     return
   }
+  lappend ::eco_hangs [$best getName]
   set need [expr {$wanted - [arrival [[clock_output $best] getName /]]}]
   set pin [get_pins $name]
   disconnect_pin [get_nets -of_objects $pin] $pin
@@ -435,6 +482,7 @@ proc advance_branch_far {input wanted left buffers below} {
     puts "eco: $name [format %.3f $left] ns late, no buffer of its tree within reach is early enough"
     return
   }
+  lappend ::eco_hangs [$best getName]
   lassign [[clock_output $best] getAvgXY] found x y
   set best_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set pin [get_pins $name]
