@@ -577,7 +577,16 @@ arrival of their clock (0.8 ns for ``aclk``). The fifth pass finds them as
 sign-off does, with the clocks, resets and test controls left out of the
 search, and moves the branch above every group of them that strays more
 than 0.4 ns from the mean, first at the clock gates and then at the leaf
-buffers. A late branch loses the delay cells above it first. What is left
+buffers. Before them it moves late subtrees at their top: each tree buffer
+above the gates would move by the average offset of the registers below
+it, but no further than leaves the earliest of them 0.45 ns ahead of the
+mean, and where that move is over 0.3 ns the topmost such buffer of each
+chain is moved as one branch. A far-group buffer of the first pass on a
+net that drives clock gates delays those gates alone; in the full
+outline's clean-checkout run of commit 7c3084f it left the 320 registers
+below bank 3's eleven gates 0.475 ns late on average, and one new branch
+per buffer let the gate-level balance move only two of the gates
+(runs/signoff-03-clean-checkout.rst, runs/trial-11-late-subtrees.rst). A late branch loses the delay cells above it first. What is left
 hangs it on the nearest buffer of its own tree, within 300 um, that is
 early enough, with delay cells to make up the rest. A buffer takes one new
 branch a pass and a clock gate none: a pin hung on a net keeps the net's

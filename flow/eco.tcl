@@ -255,6 +255,7 @@ if {$eco_nets} {
   # The new nets are estimated from placement, the rest keep their wires.
   report_port_registers "$eco_output extracted"
   report_register_spread "$eco_output extracted"
+  advance_late_subtrees $eco_subtree_late $eco_spread_late
   balance_registers [port_registers] $eco_port_late
 
   # Bring every register within eco_spread_late of the mean

@@ -502,6 +502,84 @@ proc advance_branch_far {input wanted left buffers below} {
   puts "eco: $name [format %.3f $left] ns late, hung on [$best getName] [format %.0f [ord::dbu_to_microns $best_distance]] um away through [$repeater getName] with [llength $added] delay cells"
 }
 
+# Clock pins below a tree buffer, through buffers, delay cells and gates
+proc pins_below {inst} {
+  set found {}
+  set insts [list $inst]
+  while {[llength $insts]} {
+    set insts [lassign $insts inst]
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[lsearch $::cts_buffers $master] >= 0 || [dict exists $::clock_delay_cells $master]
+          || ([string match $::clock_gate_pattern $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend insts $load
+      } else {
+        lappend found [$iterm getName /]
+      }
+    }
+  }
+  return $found
+}
+
+# Bring a late subtree earlier at its top
+# A far-group buffer that the first pass puts on a net driving clock gates
+# delays those gates alone. In the full outline of the clean-checkout run of
+# commit 7c3084f it left the 320 registers below bank 3's gates 0.475 ns
+# after the mean at ss on average (0.04 to 0.74 ns), below one buffer, and
+# the gate-level balance could hang only one gate on each early buffer of
+# the trunk, so eight gates stayed late. Each tree buffer above the gates is
+# judged by the registers below it: it would move by their average offset,
+# but no further than leaves the earliest of them early_limit ahead of the
+# mean. Where that move is more than late_limit, the buffer is a late
+# subtree, and the topmost of each chain of them is moved, as one branch,
+# before the gates and leaves below it.
+proc advance_late_subtrees {late_limit early_limit} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk aclk} {
+    set mean [mean_clock_arrival $clock $::report_corner]
+    set offsets {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      dict set offsets [[sta::sta_to_db_pin $pin] getName /] \
+        [expr {[dict get $corners $::report_corner] * 1e9 - $mean}]
+    }
+    set clock_buffers [tree_buffers [$::block findNet $clock]]
+    set late {}
+    foreach buffer $clock_buffers {
+      set below [lmap pin [pins_below $buffer] {
+        if {![dict exists $offsets $pin]} continue
+        dict get $offsets $pin
+      }]
+      if {[llength $below] == 0} continue
+      set average [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]
+      set earliest [tcl::mathfunc::min {*}$below]
+      set move [expr {min($average, $earliest + $early_limit)}]
+      if {$move > $late_limit} {
+        dict set late [$buffer getName] [list $buffer $move $average $earliest [llength $below]]
+      }
+    }
+    dict for {name entry} $late {
+      lassign $entry buffer move average earliest count
+      set top 1
+      set input [$buffer findITerm A]
+      while {[set driver [net_driver [$input getNet]]] ne ""} {
+        if {[dict exists $late [$driver getName]]} {
+          set top 0
+          break
+        }
+        if {[set input [$driver findITerm A]] eq "NULL"} break
+      }
+      if {!$top} continue
+      puts "eco: $name drives $count $clock registers [format %.3f $average] ns late on average\
+        (earliest [format %.3f $earliest]), moved by [format %.3f $move] ns"
+      advance_branch [$buffer findITerm A] $move [tree_buffers [$::block findNet $clock]]
+    }
+  }
+}
+
 # Group the port registers of a clock by the branch above them
 # At the gate level a branch is the clock gate above a register, or its
 # leaf buffer where it has none. At the leaf level it is the leaf buffer.

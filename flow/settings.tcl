@@ -292,6 +292,14 @@ set eco_port_reach 300
 # ns, is moved too, so that the spread stays within 2 x 0.45 ns at ss
 # against the plan's 1.0 ns.
 set eco_spread_late 0.45
+# A tree buffer above the gates whose registers are on average after the
+# mean at ss moves by that average, but no further than leaves the earliest
+# of them eco_spread_late ahead of the mean; where the move is more than
+# eco_subtree_late, in ns, the buffer's subtree is moved as one branch before
+# the gates and leaves below it. On the full outline's fourth pass of the
+# clean-checkout run of commit 7c3084f this finds the buffer above bank 3's
+# gates (0.475 ns), two more clk buffers and two aclk buffers.
+set eco_subtree_late 0.3
 # A late branch with no early enough buffer within eco_port_reach may hang
 # on one up to eco_far_reach away, in um, that leads its wanted arrival by
 # eco_far_lead, in ns, through an eco_far_repeater beside that buffer; the
