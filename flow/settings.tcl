@@ -289,9 +289,13 @@ set eco_net_buffer sky130_fd_sc_hd__buf_8
 set eco_port_late 0.4
 set eco_port_reach 300
 # Every other branch whose registers stray further than eco_spread_late, in
-# ns, is moved too, so that the spread stays within 2 x 0.45 ns at ss
-# against the plan's 1.0 ns.
-set eco_spread_late 0.45
+# ns, is moved too, so that the spread stays within 2 x 0.40 ns at ss
+# against the plan's 1.0 ns. The pass times its moves on the old extracted
+# wires: on the full outline of the run in runs/trial-11-late-subtrees.rst
+# it estimated -0.467 to +0.438 ns after its moves and the final layout
+# measured -0.548 to +0.493 ns, so 2 x 0.45 ns left too little for that
+# error.
+set eco_spread_late 0.40
 # A tree buffer above the gates whose registers are on average after the
 # mean at ss moves by that average, but no further than leaves the earliest
 # of them eco_spread_late ahead of the mean; where the move is more than
