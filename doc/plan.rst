@@ -598,10 +598,13 @@ one sdlclkp_1 gate and eight gates on one buffer of the full outline
 the reset synchronizers' ``aclk`` leaf back: the tree builder fed them from
 the top of the ``aclk`` tree, 1.7 mm away, although its trunk passes 84 um
 from them. The same moves then bring every other branch whose registers
-stray more than 0.45 ns from the mean back towards it, so that the
-register spread stays within 0.9 ns at ss against the 1.0 ns derived
+stray more than 0.40 ns from the mean back towards it, so that the
+register spread stays within 0.8 ns at ss against the 1.0 ns derived
 under Clock trees, and any SRAM clock pin that the moves leave ahead of its
-bank's earliest register gets a delay cell.
+bank's earliest register gets a delay cell. The pass times its moves on
+the old extracted wires, and its estimate missed the final layout's
+spread by 0.08 ns at each end in runs/trial-11-late-subtrees.rst; with
+0.45 ns the full outline ended at 1.041 ns, with 0.40 ns at 0.957 ns.
 
 The port budgets count from the register nearest the mean clock arrival,
 which the SDC picks as it is read. The first four passes read the SDC

@@ -302,7 +302,7 @@ set eco_spread_late 0.40
 # eco_subtree_late, in ns, the buffer's subtree is moved as one branch before
 # the gates and leaves below it. On the full outline's fourth pass of the
 # clean-checkout run of commit 7c3084f this finds the buffer above bank 3's
-# gates (0.475 ns), two more clk buffers and two aclk buffers.
+# gates (0.475 ns late on average), two more clk buffers and one aclk buffer.
 set eco_subtree_late 0.3
 # A late branch with no early enough buffer within eco_port_reach may hang
 # on one up to eco_far_reach away, in um, that leads its wanted arrival by
