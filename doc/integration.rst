@@ -717,7 +717,10 @@ not signed off. The table gives the main figures of these databases, the
 ones of the hand-off views. No later release has been made: the
 clean-checkout run meant for release 1.4 (run record "Clean-checkout
 sign-off 2") failed sign-off on the full outline, and its flow change was
-taken back, so these views stay the ones to use.
+taken back. A later one (run record "Clean-checkout sign-off 3") passed
+the sign-off command on the full outline but failed its clock spread
+check, and the flow has changed again since (run record "Trial 11"), so
+these views stay the ones to use.
 
 .. list-table::
    :header-rows: 1

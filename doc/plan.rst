@@ -579,7 +579,7 @@ search, and moves the branch above every group of them that strays more
 than 0.4 ns from the mean, first at the clock gates and then at the leaf
 buffers. Before them it moves late subtrees at their top: each tree buffer
 above the gates would move by the average offset of the registers below
-it, but no further than leaves the earliest of them 0.45 ns ahead of the
+it, but no further than leaves the earliest of them 0.40 ns ahead of the
 mean, and where that move is over 0.3 ns the topmost such buffer of each
 chain is moved as one branch. A far-group buffer of the first pass on a
 net that drives clock gates delays those gates alone; in the full

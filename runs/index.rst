@@ -422,3 +422,39 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
      - 0
      - 0
      - 0.5029
+   * - :doc:`signoff-03-clean-checkout`, full outline
+     - 7c3084f (fresh clone)
+     - GDS and whole sign-off run (SIGNOFF PASS, 29 passed); check_clocks.py fails (1.217 ns at ss), check_floorplan.py passes (3.1373 mm2)
+     - +0.558 (sign-off)
+     - 0
+     - +0.096 ff (sign-off)
+     - 0
+     - 0
+     - 0.4992
+   * - :doc:`signoff-03-clean-checkout`, reduced outline
+     - 7c3084f (fresh clone)
+     - third repair pass; make stopped during the fourth
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`trial-11-late-subtrees`, full outline, v16
+     - 6c924b7 (from the 7c3084f run's fourth pass)
+     - GDS and sign-off run (29 passed, record check failed against release 1.3's rows); check_clocks.py fails (1.041 ns at ss)
+     - +0.591 (sign-off)
+     - 0
+     - +0.097 ff (sign-off)
+     - 0
+     - 0
+     - 0.4991
+   * - :doc:`trial-11-late-subtrees`, full outline, v17
+     - e20e351 (from the 7c3084f run's fourth pass)
+     - GDS and sign-off run (29 passed, record check failed against release 1.3's rows); check_clocks.py (0.957 ns) and check_floorplan.py (3.1375 mm2) pass
+     - +0.537 (sign-off)
+     - 0
+     - +0.019 ff (sign-off)
+     - 0
+     - 0
+     - 0.4995

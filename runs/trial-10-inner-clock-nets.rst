@@ -134,7 +134,11 @@ clean-checkout make beside it). Its first two passes::
 
 (2,586 s and 1,256 s). It was in its third pass when this record was
 written, so whether its fifth pass keeps the tree within the plan's spread
-and its final layout under the ceiling is not known.
+and its final layout under the ceiling is not known. The session's end
+stopped it in its third pass. Its two changes were committed as 7c3084f,
+whose clean-checkout run (runs/signoff-03-clean-checkout.rst) rebuilt its
+first pass byte for byte and took the full outline to the end: under the
+utilization ceiling (3.1373 mm2), but over the plan's clock spread.
 
 Not done: the slew repair's sizing (1,591 instances at a 40% slew margin)
 also moves hold a little (900 to 927 endpoints) and was left as it is, as

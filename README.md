@@ -33,52 +33,51 @@ on its `clk` register spread (1.330 ns at ss against the plan's 1.0 ns,
 [runs/release-1.3.rst](runs/release-1.3.rst)). The block is not signed
 off.
 
-Besides the fifth repair pass's far-branch rule of commit 58f9c7c
-(pass 11), head's flow differs from the release in three ways, each
-rebuilt from the scan stage in pass 12
-([runs/pass-12-clock-sides.rst](runs/pass-12-clock-sides.rst)):
+Head's flow (commit e20e351) differs from the release in these ways:
 
 - the clock stage clones a clock gate for each side of a macro that its
   registers lie on, splits any tree net whose loads lie on two sides, and
   hangs a late branch on the nearest buffer of its tree within 250 um that
-  fits, instead of the top of its own tree. check_clocks.py runs on the
-  estimated wires of the clock and global-route stages: the `clk` spread
-  at global route is 0.681 ns (full) and 0.918 ns (reduced) at ss, and on
-  the reduced outline's extracted detailed route 1.274 ns against 6.526 ns
-  with the release's flow;
+  fits, instead of the top of its own tree; check_clocks.py runs on the
+  estimated wires of the clock and global-route stages (pass 12,
+  [runs/pass-12-clock-sides.rst](runs/pass-12-clock-sides.rst));
 - each scan chain starts and ends on the flops nearest its pins (618 to
-  815 um away), so no scan port path crosses the die;
+  815 um away), so no scan port path crosses the die (pass 12);
 - the repair passes unroute, before each route, the nets whose wire the
   router cut on a gcell line inside one of their own pins, the cause of
-  the DRT-1231 stops, and now route incrementally.
+  the DRT-1231 stops, and route incrementally (pass 12);
+- the repair passes size up the drivers of clock nets inside the tree but
+  give them no far-group buffer, and the fifth pass hangs at most one new
+  branch on a buffer and none on a clock gate (commit 7c3084f,
+  [runs/trial-10-inner-clock-nets.rst](runs/trial-10-inner-clock-nets.rst));
+- the fifth pass moves a late subtree at its top before the gates and
+  leaves below it, and balances every register group beyond 0.40 ns of the
+  mean instead of 0.45 (commits 6c924b7 and e20e351,
+  [runs/trial-11-late-subtrees.rst](runs/trial-11-late-subtrees.rst)).
 
-In pass 12 the full outline was built to GDS with head's clock stage
-and scan stitching, and its repair passes routed incrementally. Every
-layout check of `signoff run` passed (29, the equivalence check with six
-cloned clock gates among them), with setup +0.526 ns at ss, hold +0.052
-ns at ff and the `clk` registers within 0.888 ns at ss and 0.334 ns at ff
-(check_clocks.py passes). The run ends in SIGNOFF FAIL on the record
-check alone, because its setup slack and cell area left the rows that
-release 1.3 recorded, and check_floorplan.py fails on utilization
-(42.73% against 42.7%). The reduced outline was built to detailed route
-and through its first two repair passes; its final layout has not been
-run, so its clock spread on the final layout is still open.
-
-The utilization miss is traced to the first repair pass
-([runs/trial-10-inner-clock-nets.rst](runs/trial-10-inner-clock-nets.rst)):
-its clock-net step puts far-group buffers on clock nets inside the tree,
-which drive no clock pin, and they alone take the hold endpoints under the
-0.1 ns margin from 285 to 895, each of which the hold repair pads with a
-delay cell. Commit c428e51 left those nets alone, and a clean-checkout
-`make signoff` of it, meant as release 1.4, was started
-([runs/signoff-02-clean-checkout.rst](runs/signoff-02-clean-checkout.rst)).
-Its first pass put 449 hold cells where pass 12 put 883, but the fifth
-pass then hung several branches on one clock gate or buffer of a tree that
-the first passes had not sized up, and the full outline's final layout
-failed sign-off on hold (-0.351 ns at ss), port skew and electrical,
-check_clocks.py (2.401 ns) and still the utilization ceiling (3.1409
-mm2). Commit 45fe3fa took the change back, so head's flow is pass 12's,
-and release 1.4 has not been made.
+A clean-checkout `make signoff` of commit 7c3084f
+([runs/signoff-03-clean-checkout.rst](runs/signoff-03-clean-checkout.rst))
+rebuilt the full outline to GDS in 3 h 06 min, every repair pass routed
+incrementally, and ended its part in SIGNOFF PASS (29 passed) with
+check_floorplan.py passing (utilization 3.1373 mm2 against the 3.14 mm2
+ceiling, which pass 12 missed at 3.1429 mm2), scan_shift.py and
+reset_xcheck.py passing, but check_clocks.py failing on the `clk` spread
+(1.217 ns at ss, 0.430 ns at ff): bank 3's gates keep the far-group buffer
+that the first pass puts on the net that drives them, while the branches
+of banks 1 and 2 no longer get theirs, and the fifth pass could move only
+two of bank 3's eleven gates. Trial 11 reran the fifth and last passes
+and the finish stage from that run's fourth-pass database with head's
+flow: the `clk` registers end within 0.957 ns at ss and 0.335 ns at ff
+(check_clocks.py passes), utilization 3.1375 mm2, setup +0.540 ns and hold
++0.019 ns in the flow's extraction; its sign-off run passed every layout
+class (29) and failed only the record check against release 1.3's rows
+(setup +0.537 ns against +0.160), with hold +0.019 ns at ff. That is one
+outline from a mixed run, not a clean-checkout build of head. The
+reduced outline's part of the 7c3084f run was stopped during its fourth
+repair pass (the first three took 6,531, 5,513 and 2,672 s at 6
+threads); its last three passes with head's flow were started again from
+the third and had not ended at the time of writing, so its clock spread
+on the final layout is still open. Release 1.4 has not been made.
 
 Closed:
 
@@ -113,14 +112,19 @@ Closed:
 - release 1.3 on those databases: both outlines pass the release bars;
 - at head, the clock stage clones a gate per side of a macro and leaves
   no tree net with loads on two sides of one (0 on both outlines at the
-  clock and global-route stages of pass 12), and the full outline's `clk`
-  registers end within 0.888 ns at ss;
+  clock and global-route stages of pass 12);
 - at head, each scan chain starts and ends on the flops nearest its pins,
   618 to 815 um away, which check_floorplan.py holds within 1,000 um, and
   the stage summaries give the worst path of each port group (pass 12);
 - at head, the DRT-1231 stops are traced to wire ends that the router cut
-  on a gcell line inside a pin, and every repair pass of pass 12 that ran
-  with the change routed incrementally.
+  on a gcell line inside a pin; every repair pass of both outlines in the
+  clean-checkout run of 7c3084f routed incrementally;
+- the full outline's utilization: 3.1373 mm2 in the clean-checkout run of
+  7c3084f and 3.1375 mm2 with head's flow (trial 11), under the 3.14 mm2
+  ceiling that pass 12 missed, once the first repair pass no longer puts
+  far-group buffers on clock nets inside the tree;
+- the full outline's `clk` spread with head's flow: 0.957 ns at ss and
+  0.335 ns at ff on the final layout of trial 11.
 
 Open:
 
@@ -132,23 +136,20 @@ Open:
   address registers across the bank's SRAM. Head's clock stage clones
   both gates per side and feeds them from the nearest tree buffer; on the
   reduced outline it gives 0.918 ns at global route and 1.274 ns on the
-  extracted detailed route (6.526 ns with the release's flow), but its
-  repair passes and final layout have not been run;
-- check_floorplan.py on the full outline at head (signoff/pending): the
-  final layout of pass 12 fills 42.73% of the core (3.1429 mm2) against
-  the 42.7% ceiling, with 0.5049 mm2 of standard cells against 0.4939 mm2
-  in release 1.3, most of the rise from the first repair pass's hold cells
-  (trial 10); the one fix tried, c428e51, made the final layout worse and
-  was taken back;
+  extracted detailed route (6.526 ns with the release's flow), but the
+  final layout has not been built with head's repair passes;
 - no clean-checkout `make signoff` has passed at head, and release 1.4
-  has not been made; the run of c428e51 failed on the full outline;
-- the fifth repair pass times a branch that it hangs by the old extracted
-  wires of the net it joins, which hold no wire to the new pin, so it does
-  not see what each hang costs the driver's other loads: in the c428e51
-  run it hung up to four leaves on one clock gate and eight gates on one
-  buffer of the full outline, and fifteen gates on one buffer of the
-  reduced outline (runs/signoff-02-clean-checkout.rst). Pass 12's full
-  outline hung at most two branches on a buffer; head's flow has no limit;
+  has not been made: the run of 7c3084f failed the full outline's
+  check_clocks.py, and head's figures for the full outline come from a
+  rerun of its last two passes (trial 11), not from a build of head;
+- the fifth repair pass still times a branch that it hangs by the old
+  extracted wires of the net it joins, which hold no wire to the new pin;
+  head limits the harm (one new branch per buffer, none on a clock gate,
+  a late subtree moved once at its top), and its estimate missed the
+  final spread by 0.08 ns at each end in trial 11;
+- the full outline's hold margin with head's flow is +0.019 ns at ff in
+  trial 11 (sign-off and the flow's extraction agree), thinner than the
+  +0.096 ns of the 7c3084f run;
 - the repair passes route incrementally now, but the first pass of each
   outline, which repairs a fresh detailed route and runs up to five
   antenna rounds, each a whole detailed route, still takes 45 to 90
@@ -169,9 +170,9 @@ Layout figures are sign-off's on the routed databases of pass 10 in
 runs/pass-10-clock-spread.rst (RTL of commit 0e76e58), which the
 clean-checkout `make signoff` of commit 36dad0e rebuilt byte for byte
 (runs/signoff-01-clean-checkout.rst); they are the databases of release
-1.3. Pass 12's figures for the full outline at head (commit e034c3b)
-are in the Status section above and in
-[runs/pass-12-clock-sides.rst](runs/pass-12-clock-sides.rst). Paths and
+1.3. The full outline's figures with head's flow (commit e20e351) are
+in the Status section above and in
+[runs/trial-11-late-subtrees.rst](runs/trial-11-late-subtrees.rst). Paths and
 power that touch the SRAMs rest on their typical-only Liberty and are
 estimates.
 
@@ -223,7 +224,7 @@ class open.
 | `make early` | sign-off's early check of the constraints and taps on the placed database |
 | `make cts`, `make groute`, `make droute`, `make final` | the later stages: clock trees, global route with the trees balanced again, repair and antennas, detailed route, fill with the final database, DEF, netlist, SPEF, area sums and GDS; the clock and global-route stages also run check_clocks.py on their estimated wires, which only reports there |
 | `make views` | the views for the parent, made from the final database into `build/mpc/views/` (`build/mpc_narrow/views/` with `OUTLINE=narrow`): GDS, abstract LEF, netlist, a Liberty model and SPEF at each corner and the SDC of each mode, then their checks (check_views.py) |
-| `make eco` | repair on the routed database in six passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the fourth puts repeaters on signal nets whose extracted slew is over the target; the fifth moves the clock branches of port registers and of any register group far from its clock's mean, a branch with no early enough buffer within 300 um hanging on one up to 600 um away through a clkbuf_16 beside it; the last reads the port budgets again on the extracted wires and repairs once more, with delay cells at the hold endpoints that the repair leaves; before each route a pass unroutes the nets whose wire the router cut on a gcell line inside one of their own pins, which stopped the incremental route with DRT-1231, and a pass that still stops so runs again with every net routed from its guides (flow/eco_pass.sh); each pass prints how it was routed; `make final` builds from it |
+| `make eco` | repair on the routed database in six passes, each on its own extraction of the pass before: in the first two the clock trees mended (late leaves, far leaf buffers, early SRAM clock pins, clock nets over the slew target), then slew, capacitance, setup and hold, the changed nets rerouted in capped rounds, and antennas; the third repairs only; the fourth puts repeaters on signal nets whose extracted slew is over the target; the fifth moves each late subtree at its top and then the clock branches of port registers and of any register group more than 0.40 ns from its clock's mean, a branch with no early enough buffer within 300 um hanging on one up to 600 um away through a clkbuf_16 beside it, at most one new branch on a buffer and none on a clock gate; the last reads the port budgets again on the extracted wires and repairs once more, with delay cells at the hold endpoints that the repair leaves; before each route a pass unroutes the nets whose wire the router cut on a gcell line inside one of their own pins, which stopped the incremental route with DRT-1231, and a pass that still stops so runs again with every net routed from its guides (flow/eco_pass.sh); each pass prints how it was routed; `make final` builds from it |
 | `make signoff` | both outlines side by side (a make of two jobs: the full outline at `THREADS`=8, the reduced one at `NARROW_THREADS`=6), each from synthesis to GDS, the whole `signoff run --record` (`SIGNOFF_CORES`=8) and `make own-checks`, then compare_pins.py on the two final DEFs; each outline's exit status is kept in build/signoff/status and the make fails where one fails; about three hours for the full outline and six for the reduced one on this machine in release 1.3, when the repair passes were routed again in full; at c428e51, with every pass routed incrementally, the full outline reached GDS in 2 h 49 min and its sign-off and own checks in 3 h 24 min |
 | `make signoff-narrow` | the flow to GDS, `signoff run signoff/mpc_narrow.toml` and the own checks for the reduced outline alone; the run's frozen check reads the full outline's final database |
 | `make own-checks` | the project's own checks on the final layout (of the reduced outline with `OUTLINE=narrow`): floorplan, pins and chains (check_floorplan.py), clock skew, insertion and SRAM clock balance (check_clocks.py), the scan shift simulation through every chain (scan_shift.py) and the four-state Icarus simulation after reset (reset_xcheck.py) |
