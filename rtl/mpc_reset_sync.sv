@@ -7,8 +7,9 @@ module mpc_reset_sync (
   output logic rst_out_n
 );
 
-  // Assert and release on the clock. Both stages sample the raw reset,
-  // so every flop reset by the output changes only at a timed clock edge.
+  // Assert and release on the clock. The first stage samples the raw reset
+  // and the second the first, so every flop reset by the output changes
+  // only at a timed clock edge.
   logic stage1_n;
   logic stage2_n;
 
