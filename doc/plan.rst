@@ -366,16 +366,17 @@ until the register file acknowledges, and the acknowledge is held until the
 request falls. The ``aclk`` tree is balanced to the mean ``clk`` insertion
 delay within 300 ps.
 
-Each reset has one synchronizer, whose two stages sample the reset pin on
-``aclk``. Its output both asserts and releases at an ``aclk`` edge, which
-is also a ``clk`` edge, and it resets every flop of its domain that has a
-reset. Every change of a reset flop is therefore timed, and no flop that
-crosses to the other domain or drives a macro select can see logic that
-was reset at another moment. The core reset is taken from ``aclk`` rather
-than ``clk`` so that it acts only at edges where the AXI slave can see it:
-the slave's ready outputs are gated by it, and no transfer is accepted
-after the edge at which the core enters reset. Data flops without a reset
-hold values that nothing uses until their valid bit is set.
+Each reset has one two-stage synchronizer on ``aclk``: the first stage
+samples the reset pin and the second samples the first. Its output both
+asserts and releases at an ``aclk`` edge, which is also a ``clk`` edge, and
+it resets every flop of its domain that has a reset. Every change of a
+reset flop is therefore timed, and no flop that crosses to the other domain
+or drives a macro select can see logic that was reset at another moment.
+The core reset is taken from ``aclk`` rather than ``clk`` so that it acts
+only at edges where the AXI slave can see it: the slave's ready outputs are
+gated by it, and no transfer is accepted after the edge at which the core
+enters reset. Data flops without a reset hold values that nothing uses
+until their valid bit is set.
 
 .. list-table::
    :header-rows: 1
