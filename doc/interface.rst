@@ -176,8 +176,18 @@ The refit starts 7 edges after the toggle and visits channels 0 to 31 in
 order. For an enabled channel whose shape is not locked, it fits the frozen
 half and emits one record. For any other channel it emits nothing. In both
 cases the frozen half of the channel is cleared to zero, so the half starts
-the next epoch empty. A channel's enable bit, shape select and lock bit are
-read when the refit reaches the channel.
+the next epoch empty.
+
+A channel's enable bit, shape select and lock bit are read at one edge, as
+they stand after the edge before it. With the toggle at edge T, channel 0's
+are read at edge T + 5. A later channel's are read at the second edge after
+the previous channel's record is transferred or, when the previous channel
+gives no record, at the third edge after that channel's last clear is taken.
+A clear of a channel of lane k is taken only at an edge at which the sample
+taken at the edge before is not an update in lane k. While a shape-memory
+access waits, and at the edge at which a write that sets a ``SHAPE_LOCK``
+bit is carried out, no channel is read, and the read moves to the first
+later edge free of both.
 
 If a boundary comes before the previous refit has finished, including its
 clears and the acceptance of its last record, it is an overrun:
@@ -188,7 +198,8 @@ its last channel is done, so that the last clears are written, and
 edge, and the epoch counter restarts there. When channel 31 gives a
 record that is transferred at edge e, ``STATUS.REFIT_BUSY`` falls at edge
 e + 8, and a delayed toggle comes at edge e + 9, so samples taken at edge
-e + 9 and later go to the new half.
+e + 9 and later go to the new half. A boundary at the edge at which
+``STATUS.REFIT_BUSY`` falls is still an overrun.
 
 ``EPOCH_CYCLES`` is compared with the counter in every cycle. A boundary
 comes at the first edge at which the counter, counting from 0 at the start
@@ -320,8 +331,8 @@ ignored. Every register is 32 bits wide, and unlisted bits read 0.
      - RO
      - 0
      - bit 0 ``RUNNING``: the sample bus is taken. bit 1 ``REFIT_BUSY``:
-       a refit is in progress. bits 31:16 ``EPOCH_COUNT``: toggles since
-       the core reset, wrapping
+       set at the toggle, cleared when the refit finishes. bits 31:16
+       ``EPOCH_COUNT``: toggles since the core reset, wrapping
    * - 0x008
      - ``CHANNEL_ENABLE``
      - RW
@@ -376,8 +387,9 @@ ignored. Every register is 32 bits wide, and unlisted bits read 0.
 
 RW registers take each byte whose strobe is 1. A write to an RO register is
 ignored and answered OKAY. A write with any strobe to an RC register clears
-it. A 1 written to an ``IRQ_STATUS`` bit, in a byte whose strobe is 1,
-clears that bit. ``IRQ_STATUS`` bits are set by these events:
+it. A read leaves it unchanged. A 1 written to an ``IRQ_STATUS`` bit, in a
+byte whose strobe is 1, clears that bit. ``IRQ_STATUS`` bits are set by
+these events:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +411,8 @@ which ``STATUS.REFIT_BUSY`` falls. A lane with edge code 11 is counted two
 edges after it is taken. A clear at the edge that sets a bit leaves the bit
 set, and a clear at the edge that counts events leaves the count of
 those events. ``irq`` is 1 while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``, registered on ``aclk``.
+``IRQ_ENABLE``, registered on ``clk`` and then on ``aclk``, so ``irq``
+after an ``aclk`` edge j shows them as they stood after edge j - 2.
 
 A shape memory write takes each byte whose strobe is 1. A read or write at
 an address from 0x030 to 0x7FF is answered SLVERR, reads with data 0, and
@@ -425,7 +438,9 @@ Where requests meet
        reading the shape memory. The engine reads it from the start of a
        channel's fit to the channel's last solve, so the access waits at
        most one channel's fit, and the engine starts no channel while an
-       access waits.
+       access waits. An access waits, for this rule, from when the slave
+       passes it to the core, after the response of the access before it
+       has been accepted.
    * - A write to ``SHAPE_LOCK`` that sets the bit of a shape that a fit is
        using
      - The write is carried out, and answered, only once that fit has made
@@ -436,9 +451,10 @@ Where requests meet
      - One access at a time, the write first when both are waiting. The
        read is answered after the write.
    * - A write to a register that the core is using
-     - Takes effect at the next edge. ``CHANNEL_ENABLE``, the shape selects
-       and ``SHAPE_LOCK`` are read when the refit reaches a channel.
-       ``EPOCH_CYCLES`` is compared in every cycle.
+     - Takes effect at a ``clk`` edge after its AW and W handshakes and
+       before ``bvalid`` rises. ``CHANNEL_ENABLE``, the shape selects and
+       ``SHAPE_LOCK`` are read at the edges that Histogram halves and epochs
+       gives. ``EPOCH_CYCLES`` is compared in every cycle.
    * - Edge code 11
      - No bin changes. ``RESERVED_COUNT`` and ``IRQ_STATUS.RESERVED``
        count it.
@@ -469,7 +485,9 @@ rises), the first sample taken is the one at edge R + 518 (edge A), and
 memory, can be read and written during the clear. The AXI ready outputs
 are 0 from the edge at which the core reset takes effect to the edge at which
 it is released, and a transfer that was accepted before is carried out
-after the release and answered then.
+after the release and answered then. A transfer presented while the core
+reset acts is accepted at the first ``aclk`` edge after the release, unless
+the slave still holds one accepted before the reset on that channel.
 
 ``aresetn`` resets the AXI slave. While it acts, ``irq`` is 0, no channel
 accepts a transfer, and ``bvalid`` and ``rvalid`` are 0. A transfer in

@@ -217,8 +217,10 @@ The shape memory is owned by the fit engine from the start of a channel's
 fit to the channel's last solve read, and by AXI otherwise. An AXI access
 is granted in any cycle in which the fit engine does not own it, which
 includes the wait to emit a record, and the scheduler starts no channel
-while an access waits. An access therefore waits at most one channel's fit,
-and AXI and the fit engine never meet on one word.
+while an access waits. An access waits, for this rule, from when the slave
+passes it to the core, after the response of the access before it has been
+accepted and the acknowledge is low. An access therefore waits at most one
+channel's fit, and AXI and the fit engine never meet on one word.
 
 Fit engine and scheduler
 ------------------------
@@ -227,11 +229,22 @@ Epochs
 ~~~~~~
 
 The scheduler counts ``EPOCH_CYCLES`` (reset value 75,000, which is 1 ms).
-At the boundary it toggles the half bit, waits seven cycles for the
-updates of the old half to be written (capture to write is six), then
-visits channels 0 to 31. If the boundary comes before the previous refit
-has finished, the toggle waits, ``OVERRUN_COUNT`` increments, and the epoch
-restarts at the toggle.
+At the boundary it toggles the half bit, waits seven cycles for the updates
+of the old half to be written (capture to write is six), then visits
+channels 0 to 31. It reads a channel's enable bit, shape select and lock
+bit at one edge, as they stand after the edge before it. With the toggle at
+edge T, the hold of 4 loaded at the toggle runs out at edge T + 4, and
+channel 0's are read at edge T + 5. A channel ends at the edge after its
+record is transferred or, when it gives no record, at the edge after its
+last credit comes back, which is the edge after its bank takes its last
+clear. The next channel's are read at the edge after that: the second edge
+after the previous channel's record is transferred, or the third edge after
+the previous channel's last clear is taken. While a shape-memory access
+waits, and at the edge at which a write that sets a ``SHAPE_LOCK`` bit is
+carried out, the read moves to the first later edge free of both. If a
+boundary comes during a refit (the interface document, Histogram halves and
+epochs, gives the edges), the toggle waits, ``OVERRUN_COUNT`` increments,
+and the epoch restarts at the toggle.
 
 One channel
 ~~~~~~~~~~~
