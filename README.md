@@ -133,7 +133,17 @@ Closed:
   ceiling that pass 12 missed, once the first repair pass no longer puts
   far-group buffers on clock nets inside the tree;
 - the full outline's `clk` spread with head's flow: 0.957 ns at ss and
-  0.335 ns at ff on the final layout of trial 11.
+  0.335 ns at ff on the final layout of trial 11;
+- the interface document and the plan give the `irq` latency, the edges
+  at which the refit reads a channel's enable, shape select and lock, when
+  a register write takes effect, when a shape-memory access counts as
+  waiting, that a read leaves an RC register unchanged, that a boundary at
+  the edge at which `REFIT_BUSY` falls is an overrun, when `REFIT_BUSY`
+  rises, and when a transfer presented during a core reset is accepted
+  (commit 01fb05a). They were read from the RTL and seen in a simulation
+  outside the bench; the bench was not extended for them. The RTL did not
+  change for them, and the reset synchronizer's comment now matches the
+  RTL (commit ea59c56, comment only).
 
 Open:
 
@@ -263,7 +273,8 @@ place.
 - [doc/plan.rst](doc/plan.rst): the plan, with the pipeline, budgets,
   clocking, floorplan and the derivation of the main sizes.
 - [doc/interface.rst](doc/interface.rst): ports, registers, records, fit
-  arithmetic and resets, as the bench verifies them.
+  arithmetic and resets, as the bench verifies them, apart from the rules
+  of commit 01fb05a, for which the bench was not extended.
 - [doc/integration.rst](doc/integration.rst): outlines, pins, budgets,
   clocks, resets, scan, power and views, for the chip team.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
