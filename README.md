@@ -140,8 +140,9 @@ Closed:
   waiting, that a read leaves an RC register unchanged, that a boundary at
   the edge at which `REFIT_BUSY` falls is an overrun, when `REFIT_BUSY`
   rises, and when a transfer presented during a core reset is accepted
-  (commit 01fb05a). They were read from the RTL and seen in a simulation
-  outside the bench; the bench was not extended for them. The RTL did not
+  (commit 01fb05a). They were read from the RTL and checked in a scratch
+  simulation that is not in the repository; the bench was not extended
+  for them. The RTL did not
   change for them, and the reset synchronizer's comment now matches the
   RTL (commit ea59c56, comment only).
 
